@@ -1,0 +1,261 @@
+Maoming-ROT specification
+=========================
+
+Maoming-ROT is the tile rotation engine of an inkjet press controller. It takes compressed 128 x 128 bilevel
+halftone tiles from the page DMA, decodes them, turns them by 0, 90, 180 or 270 degrees clockwise, and codes them
+again for the head formatter. Tiles are generic regions with template 2 and the MQ arithmetic coder of ITU-T T.88
+(section 6.2.5 and Annex E), with typical prediction off, so every pixel is one coder decision. The block is built
+in ASAP7 for 850 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, packet formats, registers and reset behaviour are specified in the interface document
+(``doc/interface.rst``). This document describes how the block is built and why its sizes are what they are.
+
+Structure
+---------
+
+We build one top level, ``rot_top``, around two hardened partitions:
+
+- ``rot_lane``, four instances. Each lane has one MQ decoder and one MQ encoder, each with its own context SRAM,
+  and flop strip buffers between them and the bank ports.
+- ``rot_buffer``, one instance. Eight 256 x 64 SRAM banks, each holding one tile as 8 x 8 pixel blocks, with a
+  4-to-8 write crossbar, an 8-to-4 read crossbar and the block permutation for rotation.
+- The top's own logic: the dispatcher for the input stream, the merger for the output stream and the register
+  ring node.
+
+A tile enters on the input stream with its lane number in TDEST. The lane parses the header, takes a free bank from
+the pool in the buffer, decodes the tile and writes it into the bank as 256 blocks. When the tile is complete the
+bank passes to the same lane's encoder, which reads the blocks back through the read crossbar in the order of the
+rotated tile, codes the rotated tile in raster order and sends it to the merger. Each lane keeps its tiles in
+order, and the lanes are independent of each other.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - unit
+     - function
+   * - rot_lane
+     - ``rot_lane_ctrl``
+     - receive buffer, header check, bank request, tile queue from decoder to encoder, bank release
+   * -
+     - ``rot_mq_decoder``
+     - MQ decoder with byte input, context former input, one decision per two cycles
+   * -
+     - ``rot_dec_strip``
+     - rows behind the decoder for the context, 8 x 8 blocks to the bank write port
+   * -
+     - ``rot_mq_encoder``
+     - MQ encoder with byte output, carry and bit stuffing, flush, and the output packetizer
+   * -
+     - ``rot_enc_strip``
+     - fetches rotated blocks, gives raster pixels and contexts to the encoder
+   * -
+     - ``rot_ctx_ram`` x2
+     - context SRAM wrapper with per-word valid flops and write bypass
+   * - rot_buffer
+     - ``rot_bank_ram`` x8
+     - wrapper of one ``fakeram_256x64`` bank
+   * -
+     - ``rot_write_xbar``
+     - per-bank 4:1 select and bank input register
+   * -
+     - ``rot_read_xbar``
+     - per-lane 8:1 select and in-block bit rotation
+   * -
+     - ``rot_block_perm``
+     - block address permutation for each rotation, per lane
+   * -
+     - ``rot_bank_alloc``
+     - free-bank pool, one grant a request, at most two banks a lane, ownership check
+   * - rot_top
+     - ``rot_dispatch``
+     - input skid buffer, TDEST demultiplexer, per-lane input FIFOs and credit outputs
+   * -
+     - ``rot_merge``
+     - per-lane output FIFOs, per-beat round-robin merger, output skid buffer
+   * -
+     - ``rot_ring_node``
+     - register ring node on ``ring_clk``, core-domain registers and the crossings between them
+   * -
+     - ``rot_reset_sync``, ``rot_sync``
+     - reset and level synchronizers
+   * - all
+     - ``rot_clock_gate``
+     - wrapper of the kit's integrated clock gate, opened during reset
+
+The tile width ``TILE_W`` is a parameter of every level (96 to 128 in steps of 8, 128 by default). It sets the strip
+buffers, the number of bank words used, (``TILE_W``/8)^2, and the cycles per tile.
+
+Coder loop
+----------
+
+Each coder resolves one decision in two cycles, and this loop sets the lane's timing. In the bit order of
+template 2, bit 0 of the context CX is the pixel just decided, so the word address CX[9:3] of the next context is
+known before the decision and only the byte select CX[2:0] waits for it.
+
+- Cycle A. The context SRAM returns the word for CX. The byte for CX[2:0] is selected and merged with the bypass,
+  and Qe, NMPS, NLPS and SWITCH are looked up and registered. The word address of the next context is presented to
+  the SRAM in this cycle.
+- Cycle B. A - Qe and the comparison with C give the decision, which selects the next byte. The updated state is
+  written with its byte mask at the end of the cycle, and A and C are renormalized (leading-zero count and shift)
+  and registered.
+
+A context SRAM word holds eight contexts of one byte each (MPS, six-bit state index, one spare bit). Because the SRAM
+returns the old word when a word is read and written on one edge, the wrapper keeps the last write (word address,
+byte mask and data) and merges it into the next read. Contexts restart at index 0 and MPS 0 for every tile. Instead
+of clearing 128 words, each word has a valid flop, cleared at tile start and sampled with the read address; an
+invalid word reads as zero, and the first write to it writes the whole word with the other seven bytes zero.
+
+Cycle A holds 218 ps of SRAM access plus its 10% derate, the byte select and the Qe table, about 700 ps of the
+1,176 ps at SS. Cycle B holds a 16-bit subtract and compare and the renormalization, about 900 ps in RVT. The loop
+must close with SLVT on at most 25% of cells.
+
+Rates and overhead
+------------------
+
+A tile is 16,384 decisions, 32,768 cycles in each coder. The decoder and encoder of a lane work on consecutive
+tiles at the same time, so a lane delivers a tile every 32,768 cycles plus its overhead, and four lanes deliver one
+every 8,192 cycles plus a quarter of that overhead. The requirement of one tile about every 8,300 cycles leaves 432
+cycles of overhead per tile in each lane, provided that no lane waits for another.
+
+- The input stream gives each lane its own credit bit, so a lane whose FIFO is full never stops the others.
+- Header handling, context clearing (a single cycle, through the valid flops), the first block fetch and the flush
+  overlap the previous tile or take a few tens of cycles.
+- The encoder's strip buffer fetches the next band's blocks while the current band is coded.
+
+The bench measures the mean interval between tile completions at the output over a sustained run of all four lanes
+and prints it with the tile size, and the goal holds their ratio, scaled to 128 x 128, to 8,300 cycles.
+
+Bank access pipeline
+--------------------
+
+Every path from a lane to a bank has the same register stages, so every bank has the same latency. Counted in
+edges after the lane's read request register:
+
+====  ==========================================  ==================================
+edge  register                                    place
+====  ==========================================  ==================================
+0     lane read request (``br_*``)                lane, at its buffer edge
+1     port input                                  buffer, at the lane's port
+2     permuted address and bank select            buffer, beside the bank
+3     SRAM address capture                        bank
+4     bank output                                 beside the bank
+5     lane return select and bit rotation         buffer, at the lane's port
+6     lane read data                              lane, at its buffer edge
+====  ==========================================  ==================================
+
+That is 6 cycles from the lane's request register to its data register, against the limit of 8. The top channel
+between a lane and the buffer holds wire and repeaters only. Writes use the same stages up to the bank. A bank
+belongs to one lane from its grant to its release, so two lanes never meet at a bank, and the decoder hands a bank
+to its encoder only after its last write has passed edge 3.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered on both sides, so no interface between the partitions uses a plain valid and
+ready pair. The stream interfaces between the top and a lane use credits with an 8-entry receive buffer at each
+end, which covers the round trip of the farthest placement. ``alloc_req`` is a one-cycle pulse answered by exactly
+one ``alloc_grant``.
+
+Port budgets of the partitions split the period 40/20/40 for setup: the launching partition has 40% up to its port,
+the top channel 20% and the capturing partition 40% from its port. A partition input therefore carries an input
+delay of 60% of the period (706 ps at 1,176 ps), and an output an output delay of 60%. For hold, a partition's
+outputs must stay stable 40 ps past its mean clock arrival at FF (a minimum output delay of -40 ps), and its inputs
+keep a minimum input delay of 0. The top keeps the mean clock arrivals of all partitions within 20 ps of each other
+at SS and FF, so a hold margin of 40 ps on one side covers the skew between two partitions. The lane's budgets hold
+in all four of its placements, since a mirrored placement changes no path inside the lane.
+
+Clocks, resets and modes
+------------------------
+
+========  ==================================  ==========  ==========
+clock     port                                func        shift
+========  ==================================  ==========  ==========
+core      ``core_clk`` (partitions: ``clk``)  1.176 ns    10 ns
+ring      ``ring_clk``                        10 ns       10 ns
+========  ==================================  ==========  ==========
+
+The two clocks are asynchronous. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with 5%
+early and late derates on cells and nets and 10% on the SRAMs, whose views are typical only. Setup is signed off
+at SS and hold at SS and FF. In mode ``func`` ``scan_en`` is held at 0, and in mode ``shift`` at 1 with both clocks
+at 100 MHz.
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized in its own domain and then used
+as a synchronous reset, since the kit's scan flops have no asynchronous reset. A partition's ``rst_n`` is the
+synchronized core reset, driven from a register in the top and registered again at the partition's edge. Every
+clock gate's enable is ORed with its level's registered reset, so that registers behind a closed gate are cleared
+too. The dispatcher and merger leave reset after the partitions, so no port accepts a transfer while the logic
+behind it is in reset.
+
+Configuration lives in core-domain registers that only the core reset clears. The ring node loads them through a
+four-phase request and acknowledge, with the data held on the ring side. A ring access to the core completes on the
+core's acknowledge, or after 16 ring cycles without one it is answered as core in reset.
+
+All flops are scan flops, in chains of one clock domain each. Synchronizer stages stay consecutive in a chain and
+never end one. Every clock gate has its test enable on ``scan_en``. The flow times and repairs with ``scan_en``
+free, so that shift paths get hold repair, and sign-off holds it by case analysis in each mode.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 18 54
+
+   * - macro
+     - count
+     - where
+     - use
+   * - ``sram_1r1w_128x64``
+     - 8
+     - two in each lane
+     - context states, 1,024 contexts of 8 bits, eight a word, byte write mask
+   * - ``fakeram_256x64``
+     - 8
+     - buffer partition
+     - one tile each, block (R, C) at word R*(``TILE_W``/8)+C, pixel (y, x) of a block at bit 8y+x
+
+The context SRAM is a 1R1W memory with a byte write mask, which the kit does not have. Its LEF, typical Liberty and
+behavioural model come from a generator in the repository (``macros/``), in the geometry rules of the kit's 128 x 64
+memory (pins on M4 at the left edge, obstructions on M1 to M4, M4 supply stripes) and its timing figures (218 ps
+clock to output, 50 ps setup and hold). Its 153 signal pins need 22 um of edge at the kit's pin pitch, so the view
+is taller than the kit's 21.6 um. Both memories have a typical view only, so their timing carries a 10% derate and
+every figure that depends on them is an estimate.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The buffer partition sits at the centre of the middle row, with the dispatcher to its
+west and the merger to its east in the same row. The lanes are wide and flat, two above the buffer and two below:
+
+- lane 0 at R0 (north-west), lane 1 at MY (north-east), lane 2 at MX (south-west), lane 3 at R180 (south-east);
+- every lane's buffer port sits at the inner end of its buffer-facing edge, so all four ports meet the crossbar at
+  the centre;
+- a lane's stream and register pins sit at the middle-row end of its outer edge; the input of lanes 1 and 3 and the
+  output of lanes 0 and 2 cross the die in the middle row, with pipeline registers there;
+- the ring node sits in the middle row beside the dispatcher, and the ring pins on the south edge reach it through
+  the channel between lanes 2 and 3;
+- plain channels between partitions are at most 8 um wide.
+
+Inside a lane the decoder and its context SRAM sit at the outer end beside the stream pins, the strip buffers in the
+middle, and the encoder with its SRAM at the inner end beside the buffer port. In the buffer partition the crossbar
+is in the centre under the four lane ports, and the banks stand in two groups of four at the west and east ends,
+centred in height with their pins toward the centre and gaps between them for pin access. This leaves routing bands
+on every layer above and below the banks, since over a bank only M5 and M6 are free and the crossbar needs 400 to
+550 horizontal wires.
+
+Routing layers are M1 to M5 in a lane, M1 to M6 in the buffer and M1 to M7 at the top. M8 and M9 carry power.
+
+Power
+-----
+
+M1 and M2 carry the rails. A partition's supply pins are stripes on its top routing layer, so the top joins them one
+layer up. Lanes have straps and supply pins on M5, which the top's M6 straps over each lane connect to. The buffer
+has straps on M5 and M6 with supply pins on M6, joined by the top's M7 straps. The top has M6 and M7 straps and an
+M8 and M9 mesh that carries power alone. The 3% static drop a rail is shared as 2.0% for the top grid and 1.0%
+inside each partition, since the drops add. Each bank is counted at 4 mW and each context SRAM at 3 mW on top of
+its Liberty power.
