@@ -1,0 +1,9 @@
+set core_period 10000
+set ring_period 10000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Shift mode holds the scan shift enable high.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] environment.sdc]
+source [file join [file dirname [info script]] ports.sdc]
