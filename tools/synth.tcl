@@ -29,12 +29,16 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, so the tree's depth must not come off them.
+set_clock_latency 0 [all_clocks]
+
 # CLOCK GATES
 # Every clock gate of the RTL stays, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 
 # SYNTHESIS
-set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE)]
+# Paths between registers get 5% beyond the layout's derates, as room for what placement loses.
+set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE) derate 0.05]
 synthesize -effort $env(SYNTH_EFFORT)
 write_netlist $out_dir/synth.v
 
