@@ -1,0 +1,44 @@
+include = "signoff/rot_buffer.limits.toml"
+design = "designs/rot_buffer.json"
+
+[files]
+synth = "build/rot_buffer/synth.v"
+def = "build/rot_buffer/final.def"
+gds = "build/rot_buffer/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rot_buffer/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rot_buffer/shift.sdc"]
+
+# Partition budget: the period is split 40/20/40 between the launching
+# partition, the top channel and the capturing partition, and outputs hold
+# 40 ps past the mean clock arrival at FF.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.706]
+output_ns = [-0.040, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [-0.040, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"

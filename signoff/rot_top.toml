@@ -1,0 +1,57 @@
+include = "signoff/rot_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rot_top/synth.v"
+def = "build/rot_top/final.def"
+gds = "build/rot_top/final.gds"
+
+[[macro]]
+name = "rot_lane"
+lef = "build/rot_lane/views/rot_lane.lef"
+gds = "build/rot_lane/final.gds"
+lib = { slow = "build/rot_lane/views/rot_lane_ss.lib", typical = "build/rot_lane/views/rot_lane_tt.lib", fast = "build/rot_lane/views/rot_lane_ff.lib" }
+
+[[macro]]
+name = "rot_buffer"
+lef = "build/rot_buffer/views/rot_buffer.lef"
+gds = "build/rot_buffer/final.gds"
+lib = { slow = "build/rot_buffer/views/rot_buffer_ss.lib", typical = "build/rot_buffer/views/rot_buffer_tt.lib", fast = "build/rot_buffer/views/rot_buffer_ff.lib" }
+
+[[macro]]
+name = "sram_1r1w_128x64"
+lef = "macros/sram_1r1w_128x64/sram_1r1w_128x64.lef"
+lib = { typical = "macros/sram_1r1w_128x64/sram_1r1w_128x64.lib" }
+model = ["macros/sram_1r1w_128x64/sram_1r1w_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rot_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rot_top/shift.sdc"]
+
+# Scan ports in shift mode: half the 10 ns period each side.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized in its own clock domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
