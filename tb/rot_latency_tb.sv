@@ -1,0 +1,382 @@
+`timescale 1ns/1ps
+
+module rot_latency_tb;
+
+  localparam int BLOCKS = 16;             // blocks a tile row at TILE_W = 128
+  localparam int READ_TO_VALID = 5;       // br_valid in cycle t, bd_valid in cycle t+5
+  localparam int LATENCY_LIMIT = 8;
+
+  // SETTINGS
+  real   period_ns;
+  int    extra_bank;                      // bank whose return path gets extra stages, 8 for all
+  int    extra_cycles;
+  int    errors;
+
+  // CLOCK AND PORTS
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [1:0]  scan_in = '0;
+  wire  [1:0]  scan_out;
+  wire  [7:0]  stat_free;
+
+  logic        alloc_req [4];
+  wire         alloc_grant [4];
+  wire  [2:0]  alloc_bank [4];
+  logic        free_valid [4];
+  logic [2:0]  free_bank [4];
+  logic        bw_valid [4];
+  logic [2:0]  bw_bank [4];
+  logic [7:0]  bw_addr [4];
+  logic [63:0] bw_data [4];
+  logic        br_valid [4];
+  logic [2:0]  br_bank [4];
+  logic [7:0]  br_addr [4];
+  logic [1:0]  br_rot [4];
+  wire         bd_valid [4];
+  wire  [63:0] bd_data [4];
+
+`define LANE_PORTS(n) \
+    .l``n``_alloc_req   (alloc_req[n]), \
+    .l``n``_alloc_grant (alloc_grant[n]), \
+    .l``n``_alloc_bank  (alloc_bank[n]), \
+    .l``n``_free_valid  (free_valid[n]), \
+    .l``n``_free_bank   (free_bank[n]), \
+    .l``n``_bw_valid    (bw_valid[n]), \
+    .l``n``_bw_bank     (bw_bank[n]), \
+    .l``n``_bw_addr     (bw_addr[n]), \
+    .l``n``_bw_data     (bw_data[n]), \
+    .l``n``_br_valid    (br_valid[n]), \
+    .l``n``_br_bank     (br_bank[n]), \
+    .l``n``_br_addr     (br_addr[n]), \
+    .l``n``_br_rot      (br_rot[n]), \
+    .l``n``_bd_valid    (bd_valid[n]), \
+    .l``n``_bd_data     (bd_data[n])
+
+  rot_buffer dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    `LANE_PORTS(0),
+    `LANE_PORTS(1),
+    `LANE_PORTS(2),
+    `LANE_PORTS(3),
+    .stat_free (stat_free)
+  );
+
+`undef LANE_PORTS
+
+  // LANE DATA REGISTERS
+  // Reads of the bank under test reach the data register through extra_cycles more stages.
+  longint      cycle;
+  logic        path_valid [4];
+  logic [63:0] path_data [4];
+  logic        data_valid [4];
+  logic [63:0] data_q [4];
+  longint      launch_cycle [4];
+  longint      valid_cycle [4];
+  longint      capture_cycle [4];
+  int          read_bank [4];
+  int          grants [4] = '{0, 0, 0, 0};
+  int          grant_bank [4];
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  for (genvar n = 0; n < 4; n++) begin : lane
+    logic        delay_valid [0:7];
+    logic [63:0] delay_data [0:7];
+
+    always_comb begin
+      if (extra_cycles > 0 && (extra_bank == 8 || extra_bank == read_bank[n])) begin
+        path_valid[n] = delay_valid[extra_cycles - 1];
+        path_data[n] = delay_data[extra_cycles - 1];
+      end else begin
+        path_valid[n] = bd_valid[n];
+        path_data[n] = bd_data[n];
+      end
+    end
+
+    always @(posedge clk) begin
+      delay_valid[0] <= bd_valid[n];
+      delay_data[0] <= bd_data[n];
+      for (int i = 1; i < 8; i++) begin
+        delay_valid[i] <= delay_valid[i - 1];
+        delay_data[i] <= delay_data[i - 1];
+      end
+      data_valid[n] <= path_valid[n];
+      if (path_valid[n]) begin
+        data_q[n] <= path_data[n];
+        capture_cycle[n] <= cycle + 1;
+      end
+      if (bd_valid[n] === 1'b1)
+        valid_cycle[n] <= cycle;
+      if (rst_n && alloc_grant[n] === 1'b1) begin
+        grants[n] <= grants[n] + 1;
+        grant_bank[n] <= int'(alloc_bank[n]);
+      end
+    end
+  end
+
+  // Sequence steps run just after each edge and drive like the lane's registers.
+  task automatic tick();
+    @(posedge clk);
+    #0.01;
+  endtask
+
+  // CHECKS
+  task automatic fail(input string reason);
+    errors++;
+    $display("BENCH FAIL latency at %t: %s", $realtime, reason);
+  endtask
+
+  function automatic logic [63:0] pattern(input int round, input int bank, input int address);
+    logic [63:0] word;
+    word = {8'(round), 8'(bank), 8'(address), 8'hA5, 8'(address * 37), 8'(bank * 29 + round), 8'(~address), 8'h3C};
+    return word;
+  endfunction
+
+  // Block (R, C) of the rotated tile read with rotation r, from the stored pattern.
+  function automatic logic [63:0] rotated(input int round, input int bank, input int address, input int rotation);
+    int          row;
+    int          column;
+    int          source;
+    logic [63:0] word;
+    logic [63:0] result;
+    row = address / BLOCKS;
+    column = address % BLOCKS;
+    case (rotation)
+      1: source = (BLOCKS - 1 - column) * BLOCKS + row;
+      2: source = (BLOCKS - 1 - row) * BLOCKS + (BLOCKS - 1 - column);
+      3: source = column * BLOCKS + (BLOCKS - 1 - row);
+      default: source = address;
+    endcase
+    word = pattern(round, bank, source);
+    for (int y = 0; y < 8; y++)
+      for (int x = 0; x < 8; x++)
+        case (rotation)
+          1: result[8 * y + x] = word[8 * (7 - x) + y];
+          2: result[8 * y + x] = word[8 * (7 - y) + (7 - x)];
+          3: result[8 * y + x] = word[8 * x + (7 - y)];
+          default: result[8 * y + x] = word[8 * y + x];
+        endcase
+    return result;
+  endfunction
+
+  // ONE READ
+  int latency_seen;
+  int latency_table [4][8];
+
+  task automatic timed_read(input int lane, input int bank, input int address, input int rotation,
+                            input logic [63:0] want, output int latency);
+    longint start;
+    tick();
+    read_bank[lane] = bank;
+    br_valid[lane] <= 1'b1;
+    br_bank[lane] <= 3'(bank);
+    br_addr[lane] <= 8'(address);
+    br_rot[lane] <= 2'(rotation);
+    launch_cycle[lane] = cycle;
+    start = cycle;
+    tick();
+    br_valid[lane] <= 1'b0;
+    br_addr[lane] <= 8'(~address);
+    while (!data_valid[lane] && cycle < start + 24)
+      tick();
+    if (!data_valid[lane]) begin
+      fail($sformatf("lane %0d bank %0d address %0d: no data within 24 cycles", lane, bank, address));
+      latency = -1;
+      return;
+    end
+    latency = int'(capture_cycle[lane] - launch_cycle[lane]);
+    if (data_q[lane] !== want)
+      fail($sformatf("lane %0d bank %0d address %0d rotation %0d: data %016h, expected %016h",
+                     lane, bank, address, rotation, data_q[lane], want));
+    if (extra_cycles == 0 && valid_cycle[lane] - launch_cycle[lane] != READ_TO_VALID)
+      fail($sformatf("lane %0d bank %0d: bd_valid %0d cycles after br_valid, expected %0d",
+                     lane, bank, valid_cycle[lane] - launch_cycle[lane], READ_TO_VALID));
+    if (latency_seen < 0)
+      latency_seen = latency;
+    else if (latency != latency_seen)
+      fail($sformatf("lane %0d bank %0d: latency %0d cycles, other reads took %0d", lane, bank, latency, latency_seen));
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("lane %0d bank %0d: latency %0d cycles, more than %0d", lane, bank, latency, LATENCY_LIMIT));
+    repeat (4) tick();
+  endtask
+
+  // BANK POOL
+  task automatic allocate(input int lane, input int want_bank);
+    int granted;
+    granted = grants[lane];
+    tick();
+    alloc_req[lane] <= 1'b1;
+    tick();
+    alloc_req[lane] <= 1'b0;
+    repeat (24) begin
+      tick();
+      if (grants[lane] != granted)
+        break;
+    end
+    if (grants[lane] != granted + 1)
+      fail($sformatf("lane %0d: %0d grants for one request", lane, grants[lane] - granted));
+    else if (grant_bank[lane] != want_bank)
+      fail($sformatf("lane %0d granted bank %0d, the lowest free bank is %0d", lane, grant_bank[lane], want_bank));
+    repeat (8) tick();
+    if (grants[lane] != granted + 1)
+      fail($sformatf("lane %0d: a second grant for one request", lane));
+  endtask
+
+  task automatic free_bank_of(input int lane, input int bank);
+    tick();
+    free_valid[lane] <= 1'b1;
+    free_bank[lane] <= 3'(bank);
+    tick();
+    free_valid[lane] <= 1'b0;
+  endtask
+
+  task automatic fill_banks(input int round, input int owner [8]);
+    int count [4];
+    for (int lane = 0; lane < 4; lane++)
+      count[lane] = 0;
+    for (int step = 0; step < 2 * BLOCKS * BLOCKS; step++) begin
+      tick();
+      for (int lane = 0; lane < 4; lane++) begin
+        int bank;
+        int seen;
+        bank = -1;
+        seen = 0;
+        for (int b = 0; b < 8; b++)
+          if (owner[b] == lane) begin
+            if (seen == step / (BLOCKS * BLOCKS))
+              bank = b;
+            seen++;
+          end
+        bw_valid[lane] <= 1'b1;
+        bw_bank[lane] <= 3'(bank);
+        bw_addr[lane] <= 8'(step % (BLOCKS * BLOCKS));
+        bw_data[lane] <= pattern(round, bank, step % (BLOCKS * BLOCKS));
+      end
+    end
+    tick();
+    for (int lane = 0; lane < 4; lane++)
+      bw_valid[lane] <= 1'b0;
+    repeat (8) tick();
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int owner [8];
+    int latency;
+
+    $timeformat(-9, 3, " ns", 0);
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    if (!$value$plusargs("extra_bank=%d", extra_bank))
+      extra_bank = -1;
+    if (!$value$plusargs("extra_cycles=%d", extra_cycles))
+      extra_cycles = extra_bank >= 0 ? 1 : 0;
+    if (extra_cycles > 8)
+      extra_cycles = 8;
+    cycle = 0;
+    latency_seen = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      alloc_req[lane] = 1'b0;
+      free_valid[lane] = 1'b0;
+      free_bank[lane] = '0;
+      bw_valid[lane] = 1'b0;
+      bw_bank[lane] = '0;
+      bw_addr[lane] = '0;
+      bw_data[lane] = '0;
+      br_valid[lane] = 1'b0;
+      br_bank[lane] = '0;
+      br_addr[lane] = '0;
+      br_rot[lane] = '0;
+      read_bank[lane] = -1;
+    end
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(period_ns * 200000);
+        $display("BENCH FAIL latency: watchdog");
+        $fatal(1, "watchdog");
+      end
+    join_none
+
+    repeat (12) tick();
+    rst_n <= 1'b1;
+    repeat (12) tick();
+    if (stat_free !== 8'hFF)
+      fail($sformatf("stat_free %02h after reset", stat_free));
+
+    // Round k gives lane (k + j) % 4 banks 2j and 2j + 1, so every lane meets every bank.
+    for (int round = 0; round < 4; round++) begin
+      for (int j = 0; j < 4; j++) begin
+        allocate((round + j) % 4, 2 * j);
+        allocate((round + j) % 4, 2 * j + 1);
+        owner[2 * j] = (round + j) % 4;
+        owner[2 * j + 1] = (round + j) % 4;
+      end
+      if (stat_free !== 8'h00)
+        fail($sformatf("stat_free %02h with every bank granted", stat_free));
+      fill_banks(round, owner);
+
+      for (int lane = 0; lane < 4; lane++)
+        for (int bank = 0; bank < 8; bank++)
+          if (owner[bank] == lane) begin
+            timed_read(lane, bank, (bank * 37 + round * 11) % 256, 0,
+                       pattern(round, bank, (bank * 37 + round * 11) % 256), latency);
+            latency_table[lane][bank] = latency;
+            $display("lane %0d bank %0d: read latency %0d cycles", lane, bank, latency);
+            for (int rotation = 1; rotation < 4; rotation++)
+              timed_read(lane, bank, (bank * 53 + rotation * 71 + round) % 256, rotation,
+                         rotated(round, bank, (bank * 53 + rotation * 71 + round) % 256, rotation), latency);
+            timed_read(lane, (bank + 2) % 8, bank * 5, 0, 64'h0, latency);
+          end
+
+      for (int bank = 0; bank < 8; bank++)
+        free_bank_of(owner[bank], bank);
+      repeat (8) tick();
+      if (stat_free !== 8'hFF)
+        fail($sformatf("stat_free %02h after every bank was released", stat_free));
+    end
+
+    // a third request waits for a release
+    begin
+      int granted;
+      allocate(2, 0);
+      allocate(2, 1);
+      granted = grants[2];
+      tick();
+      alloc_req[2] <= 1'b1;
+      tick();
+      alloc_req[2] <= 1'b0;
+      repeat (30) tick();
+      if (grants[2] != granted)
+        fail("lane 2 granted a third bank");
+      free_bank_of(2, 0);
+      repeat (24) tick();
+      if (grants[2] != granted + 1 || grant_bank[2] != 0)
+        fail($sformatf("lane 2 after a release: %0d grants, bank %0d", grants[2] - granted, grant_bank[2]));
+      free_bank_of(2, 0);
+      free_bank_of(2, 1);
+      repeat (8) tick();
+    end
+
+    $display("read latency from the lane's request register to its data register (cycles)");
+    $display("          bank 0  1  2  3  4  5  6  7");
+    for (int lane = 0; lane < 4; lane++)
+      $display("  lane %0d       %0d  %0d  %0d  %0d  %0d  %0d  %0d  %0d", lane,
+               latency_table[lane][0], latency_table[lane][1], latency_table[lane][2], latency_table[lane][3],
+               latency_table[lane][4], latency_table[lane][5], latency_table[lane][6], latency_table[lane][7]);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL latency: %0d errors", errors);
+    end
+  end
+
+endmodule
