@@ -20,18 +20,14 @@ foreach lane {0 1 2 3} {
 lappend buffer_outputs stat_free[*]
 
 # SCAN
-lappend buffer_inputs scan_in[*]
+lappend buffer_inputs scan_en scan_in[*]
 lappend buffer_outputs scan_out[*]
 
 # BUDGETS
-# The launching partition, the top channel and the capturing partition share a period 40/20/40, so 60% of it
-# lies outside the buffer at each port. Outputs hold 40 ps past the mean clock arrival to cover the skew between
-# partitions in flat hold timing.
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports $buffer_inputs]
+# The launching partition, the top channel and the capturing partition share a period 40/20/40, so 60% of it,
+# rounded up to a whole ps, lies outside the buffer at each port. Outputs hold 40 ps past the mean clock
+# arrival to cover the skew between partitions in flat hold timing.
+set_input_delay {*}$outside -max [expr {ceil(0.6 * $core_period)}] [get_ports $buffer_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $buffer_inputs]
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports $buffer_outputs]
+set_output_delay {*}$outside -max [expr {ceil(0.6 * $core_period)}] [get_ports $buffer_outputs]
 set_output_delay {*}$outside -min -40 [get_ports $buffer_outputs]
-
-# scan_en comes from a top pin through a buffer tree, not from a register, so it arrives earlier than data.
-set_input_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -28,18 +28,14 @@ lappend lane_inputs cfg_invert
 lappend lane_outputs stat_done stat_error
 
 # SCAN
-lappend lane_inputs scan_in[*]
+lappend lane_inputs scan_en scan_in[*]
 lappend lane_outputs scan_out[*]
 
 # BUDGETS
-# The launching partition, the top channel and the capturing partition share a period 40/20/40, so 60% of it
-# lies outside the lane at each port. Outputs hold 40 ps past the mean clock arrival to cover the skew between
-# partitions in flat hold timing.
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports $lane_inputs]
+# The launching partition, the top channel and the capturing partition share a period 40/20/40, so 60% of it,
+# rounded up to a whole ps, lies outside the lane at each port. Outputs hold 40 ps past the mean clock
+# arrival to cover the skew between partitions in flat hold timing.
+set_input_delay {*}$outside -max [expr {ceil(0.6 * $core_period)}] [get_ports $lane_inputs]
 set_input_delay {*}$outside -min 0 [get_ports $lane_inputs]
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] [get_ports $lane_outputs]
+set_output_delay {*}$outside -max [expr {ceil(0.6 * $core_period)}] [get_ports $lane_outputs]
 set_output_delay {*}$outside -min -40 [get_ports $lane_outputs]
-
-# scan_en comes from a top pin through a buffer tree, not from a register, so it arrives earlier than data.
-set_input_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]

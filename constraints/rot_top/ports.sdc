@@ -39,8 +39,8 @@ set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN, SOUTH
-# Chains 0 to 19 hold core_clk registers and chain 20 the ring_clk registers. The tester's pins get 40% of the
-# period on each side, as the input stream does in functional mode.
+# Chains 0 to 19 hold core_clk registers and chain 20 the ring_clk registers. The tester's pins get half the
+# period on each side.
 set core_scan_inputs [list scan_en]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -49,11 +49,11 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports scan_in[20]]
+set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports scan_in[20]]
 set_input_delay {*}$ring_outside -min 0 [get_ports scan_in[20]]
-set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_period}] [get_ports scan_out[20]]
+set_output_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] [get_ports scan_out[20]]
 set_output_delay {*}$ring_outside -min 0 [get_ports scan_out[20]]
