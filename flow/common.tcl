@@ -1,0 +1,146 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set level $::env(FLOW_LEVEL)
+set build_dir [file normalize $::env(FLOW_BUILD)]
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+# KIT
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs {}
+set slow_libs {}
+foreach flavour {R L SL} {
+    lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef]
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        lappend slow_libs {*}[glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*]]
+    }
+}
+set site asap7sc7p5t
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set port_buffer_master BUFx3_ASAP7_75t_R
+set macro_clock_pin clk
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+
+# SCAN FLOPS
+# Each flop of the netlist and its scan twin. SDFH has QN alone, like the DFFHQN cells that synthesis maps to.
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_flop_area_master SDFHx1_ASAP7_75t_R
+
+# LANE PORT
+# The lane's bank pool, write and read ports, in pin order from the lane's inner end. The buffer repeats the
+# order for each lane, mirrored for lanes 1 and 3, so that the wires between them run straight.
+set lane_port_order {
+    alloc_req alloc_grant alloc_bank free_valid free_bank
+    bw_valid bw_bank bw_addr bw_data
+    br_valid br_bank br_addr br_rot
+    bd_valid bd_data
+}
+set lane_port_inset 2.0
+set channel_width 8.0
+set pin_pitch 0.192
+set pin_length 0.24
+
+source [file join $flow_dir $level.tcl]
+
+proc read_libraries {} {
+    source [file join $::platform_dir liberty_suppressions.tcl]
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty $lib
+    }
+}
+
+# The SDC is read at every stage. Its warnings are kept, since a constraint that matches nothing only warns.
+proc read_constraints {} {
+    utl::redirectStringBegin
+    read_sdc $::sdc_file
+    set ::sdc_messages [utl::redirectStringEnd]
+    puts -nonewline $::sdc_messages
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db [file join $::build_dir $stage.odb]
+    read_constraints
+    source [file join $::platform_dir setRC.tcl]
+}
+
+proc save_stage {stage} {
+    write_db [file join $::build_dir $stage.odb]
+}
+
+proc find_macros {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Flops, the area of other cells and of all cells (fill and decap aside), macro area and macro signal inputs (the
+# clock pin aside), and the area that the outline keeps for what later stages add: the hold buffers on macro
+# inputs and the clock tree.
+proc census {} {
+    set flops 0
+    set cell_area 0.0
+    set logic_area 0.0
+    set macro_area 0.0
+    set macro_inputs 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set area [master_area [$master getName]]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne $::macro_clock_pin} {
+                    incr macro_inputs
+                }
+            }
+            continue
+        }
+        if {[string match *SPACER* [$master getType]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {^S?DFF|^SDF} [$master getName]]} {
+            incr flops
+        } else {
+            set logic_area [expr {$logic_area + $area}]
+        }
+    }
+    set hold_area [expr {$::hold_buffers_per_input * $macro_inputs * [master_area $::hold_buffer_master]}]
+    set tree_area [expr {ceil(double($flops) / $::tree_sinks_per_buffer) * [master_area $::tree_buffer_master]}]
+    return [dict create flops $flops cell_area $cell_area logic_area $logic_area macro_area $macro_area \
+        macro_inputs $macro_inputs \
+        hold_area $hold_area tree_area $tree_area]
+}
+
+# Ports of a pin group in pin order. A name matches a port or a bus, without the bit index, and may hold
+# wildcards.
+proc group_ports {names} {
+    set ports {}
+    foreach name $names {
+        set matched {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $name [regsub {\[[0-9]+\]$} [$bterm getName] {}]]} {
+                lappend matched [$bterm getName]
+            }
+        }
+        if {[llength $matched] == 0} {
+            error "no port matches $name"
+        }
+        lappend ports {*}[lsort -dictionary $matched]
+    }
+    return $ports
+}

@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage scan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join $flow_dir scan_chains.tcl]
+
+# REPAIR
+# Every port gets a buffer of its own, and scan_en, which reaches every flop, gets its tree here.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer_master
+repair_design
+foreach tie [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match TIE* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
+}]] {
+    repair_tie_fanout $tie/[expr {[string match TIEHI* $tie] ? "H" : "L"}]
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+save_stage place
+write_def [file join $build_dir place.def]
+report_design_area
