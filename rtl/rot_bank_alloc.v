@@ -12,99 +12,103 @@ module rot_bank_alloc (
     output reg  [3:0]  alloc_grant,
     output reg  [11:0] alloc_bank,
 
-    // owner table
+    // owner table, bank b owned by lane n when owner[4*b+n] is set
     output reg  [7:0]  bank_free,
-    output reg  [15:0] owner_lane
+    output reg  [31:0] owner
 );
 
-    reg  [3:0] pending;      // request waiting for its grant
-    reg  [7:0] held;         // banks held, two bits a lane
-    reg  [1:0] priority_lane;
+    reg  [3:0] pending;       // request waiting for its grant
+    reg  [7:0] held;          // banks held, two bits a lane
+    reg  [3:0] first;         // lanes after the last one granted, which come first
 
     integer n;
     integer b;
 
     // LOWEST FREE BANK
-    reg [2:0] lowest;
+    reg  [2:0] lowest;
+    reg  [7:0] lowest_onehot;
 
     always @(*) begin
         lowest = 3'd0;
         for (b = 7; b >= 0; b = b - 1)
             if (bank_free[b])
                 lowest = b[2:0];
+        lowest_onehot = bank_free & ~(bank_free - 8'd1);
     end
 
     // ROUND ROBIN AMONG WAITING LANES
     reg  [3:0] eligible;
-    reg  [1:0] winner;
-    reg        grant_now;
-    reg  [1:0] lane;
+    reg  [3:0] ahead;         // eligible lanes at or after the first
+    reg  [3:0] choice;
+    reg  [3:0] grant;         // one-hot, or none
 
     always @(*) begin
         for (n = 0; n < 4; n = n + 1)
-            eligible[n] = pending[n] & (held[2*n +: 2] != 2'd2);
-
-        winner    = 2'd0;
-        grant_now = 1'b0;
-        for (n = 3; n >= 0; n = n - 1) begin
-            lane = priority_lane + n[1:0];
-            if (eligible[lane]) begin
-                winner    = lane;
-                grant_now = |bank_free;
-            end
-        end
+            eligible[n] = pending[n] & ~held[2*n+1];
+        ahead  = eligible & first;
+        choice = (ahead != 4'd0) ? (ahead & ~(ahead - 4'd1)) : (eligible & ~(eligible - 4'd1));
+        grant  = (bank_free != 8'd0) ? choice : 4'd0;
     end
 
     // RELEASES BY THE OWNER
     reg [3:0] release_now;
+    reg [7:0] release_bank;
 
     always @(*) begin
-        for (n = 0; n < 4; n = n + 1)
-            release_now[n] = free_valid[n]
-                           & ~bank_free[free_bank[3*n +: 3]]
-                           & (owner_lane[2*free_bank[3*n +: 3] +: 2] == n[1:0]);
+        release_bank = 8'd0;
+        for (n = 0; n < 4; n = n + 1) begin
+            release_now[n] = free_valid[n] & owner[4*free_bank[3*n +: 3] + n];
+            if (release_now[n])
+                release_bank[free_bank[3*n +: 3]] = 1'b1;
+        end
     end
 
     // POOL STATE
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending       <= 4'd0;
-            held          <= 8'd0;
-            priority_lane <= 2'd0;
-            bank_free     <= 8'hff;
-            owner_lane    <= 16'd0;
-            alloc_grant   <= 4'd0;
-            alloc_bank    <= 12'd0;
-        end else begin
+            pending     <= 4'd0;
+            held        <= 8'd0;
+            first       <= 4'b1111;
+            bank_free   <= 8'hff;
+            owner       <= 32'd0;
             alloc_grant <= 4'd0;
+            alloc_bank  <= 12'd0;
+        end else begin
+            alloc_grant <= grant;
 
             for (n = 0; n < 4; n = n + 1) begin
-                if (alloc_req[n])
-                    pending[n] <= 1'b1;
+                // A second request before the grant is ignored.
+                pending[n] <= (pending[n] | alloc_req[n]) & ~grant[n];
 
-                if (release_now[n]) begin
-                    bank_free[free_bank[3*n +: 3]] <= 1'b1;
-                    held[2*n +: 2] <= held[2*n +: 2] - 2'd1;
+                case ({grant[n], release_now[n]})
+                    2'b10:   held[2*n +: 2] <= held[2*n +: 2] + 2'd1;
+                    2'b01:   held[2*n +: 2] <= held[2*n +: 2] - 2'd1;
+                    default: held[2*n +: 2] <= held[2*n +: 2];
+                endcase
+
+                if (grant[n])
+                    alloc_bank[3*n +: 3] <= lowest;
+            end
+
+            for (b = 0; b < 8; b = b + 1) begin
+                if (grant != 4'd0 && lowest_onehot[b]) begin
+                    bank_free[b]     <= 1'b0;
+                    owner[4*b +: 4]  <= grant;
+                end else if (release_bank[b]) begin
+                    bank_free[b]     <= 1'b1;
+                    owner[4*b +: 4]  <= 4'd0;
                 end
             end
 
-            // A release and a grant of one lane in one cycle leave its count unchanged.
-            if (grant_now) begin
-                pending[winner]               <= 1'b0;
-                held[2*winner +: 2]           <= held[2*winner +: 2] + 2'd1 - {1'b0, release_now[winner]};
-                bank_free[lowest]             <= 1'b0;
-                owner_lane[2*lowest +: 2]     <= winner;
-                alloc_grant[winner]           <= 1'b1;
-                alloc_bank[3*winner +: 3]     <= lowest;
-                priority_lane                 <= winner + 2'd1;
-            end
+            if (grant != 4'd0)
+                first <= ~(grant | (grant - 4'd1));
         end
     end
 
     // GRANT CHECK
     always @(posedge clk) begin
-        if (rst_n && grant_now)
-            assert (pending[winner]);
+        if (rst_n && grant != 4'd0)
+            assert ((grant & ~pending) == 4'd0);
     end
 
 endmodule

@@ -145,7 +145,7 @@ module rot_buffer #(
     wire [3:0]  alloc_grant;
     wire [11:0] alloc_bank;
     wire [7:0]  bank_free;
-    wire [15:0] owner_lane;
+    wire [31:0] owner;
 
     rot_bank_alloc u_alloc (
         .clk         (clk),
@@ -156,7 +156,7 @@ module rot_buffer #(
         .alloc_grant (alloc_grant),
         .alloc_bank  (alloc_bank),
         .bank_free   (bank_free),
-        .owner_lane  (owner_lane)
+        .owner       (owner)
     );
 
     assign stat_free = bank_free;
@@ -195,8 +195,7 @@ module rot_buffer #(
         .rd_valid   (br_valid_q),
         .rd_bank    (br_bank_q),
         .rd_addr    (src_addr),
-        .bank_free  (bank_free),
-        .owner_lane (owner_lane),
+        .owner      (owner),
         .bank_ce    (bank_ce),
         .bank_we    (bank_we),
         .bank_addr  (bank_addr),
@@ -234,8 +233,7 @@ module rot_buffer #(
         .rd_valid   (br_valid_q),
         .rd_bank    (br_bank_q),
         .rd_rot     (br_rot_q),
-        .bank_free  (bank_free),
-        .owner_lane (owner_lane),
+        .owner      (owner),
         .bank_rdata (bank_rdata),
         .bd_valid   (bd_valid),
         .bd_data    (bd_data)

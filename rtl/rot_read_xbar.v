@@ -9,9 +9,8 @@ module rot_read_xbar (
     input  wire [11:0]    rd_bank,
     input  wire [7:0]     rd_rot,
 
-    // bank owners
-    input  wire [7:0]     bank_free,
-    input  wire [15:0]    owner_lane,
+    // bank owners, bank b owned by lane n when owner[4*b+n] is set
+    input  wire [31:0]    owner,
 
     // bank output registers, bank b in slice b
     input  wire [511:0]   bank_rdata,
@@ -27,7 +26,7 @@ module rot_read_xbar (
     generate
         for (n = 0; n < 4; n = n + 1) begin : g_lane
             wire [2:0]  bank  = rd_bank[3*n +: 3];
-            wire        owned = ~bank_free[bank] & (owner_lane[2*bank +: 2] == n);
+            wire        owned = owner[4*bank + n];
 
             reg         valid2;
             reg         valid3;
