@@ -124,9 +124,6 @@ module rot_mq_decoder (
     reg  [3:0]  unit_short;             // 7-bit unit, after 0xFF
     reg  [1:0]  unit_head;
     reg  [2:0]  unit_count;
-    reg  [8:0]  first_value;            // the two units at the head, held for cycle B
-    reg         first_short;
-    reg  [8:0]  second_value;
 
     wire        units_two  = unit_count >= 3'd2;
     wire        units_sure = unit_count[2] || (unit_count == 3'd3 && produce);
@@ -210,15 +207,17 @@ module rot_mq_decoder (
     reg  [5:0]  nmps;
     reg  [5:0]  nlps;
     reg         switch_mps;
-    reg  [3:0]  qe_zeros;
     reg  [15:0] qe_norm;
     reg         mps;
-    reg  [23:0] c_inserted;             // C[30:7] with the first unit added, for a shift by one or two
-    reg         l_ins1;                 // renormalization by the zeros of Qe takes one unit
-    reg         l_ins2;                 // and a second one
-    reg  [3:0]  l_shift1;               // shift of the first unit
-    reg  [3:0]  l_shift2;
+    reg  [23:0] c_one;                  // C shifted by CT with the head unit added
+    reg  [23:0] l_source;               // C, c_one or that shifted again with the next unit added
+    reg  [3:0]  l_shift;                // shift left that remains after the last unit taken
+    reg  [1:0]  l_used;
     reg  [3:0]  l_ct;
+    reg         r_ins1;                 // renormalization by one takes a unit
+    reg         r_ins2;                 // renormalization by two takes a unit
+    reg  [3:0]  r_ct1;
+    reg  [3:0]  r_ct2;
 
     reg  [6:0]  cur_word;               // CX[9:3] of the pixel read last
     reg         cur_sel2;
@@ -233,13 +232,14 @@ module rot_mq_decoder (
     wire [2:0]  byte_sel  = {cur_sel2, sel1, sel0};
     wire [6:0]  state     = ctx_rd_data[8*byte_sel +: 7];
     wire [48:0] entry     = qe_entry(state[5:0]);
+    // C with the units that a renormalization may take, as BYTEIN adds them when CT reaches 0
     wire [1:0]  unit_next = unit_head + 2'd1;
-    wire [8:0]  head_value = unit_value[unit_head];
-    wire [23:0] unit_add  = ct_reg[0] ? {15'd0, head_value} : {14'd0, head_value, 1'b0};
-
-    // shift amounts and unit counts of the renormalization by the zeros of Qe
     wire [3:0]  len1      = unit_short[unit_head] ? 4'd7 : 4'd8;
     wire [3:0]  len2      = unit_short[unit_next] ? 4'd7 : 4'd8;
+    wire [23:0] insert_one = (c_reg << ct_reg) + {15'd0, unit_value[unit_head]};
+    wire [23:0] insert_two = (insert_one << len1) + {15'd0, unit_value[unit_next]};
+
+    // shift amounts and unit counts of the renormalization by the zeros of Qe
     wire [4:0]  room1     = {1'b0, ct_reg};
     wire [4:0]  room2     = {1'b0, ct_reg} + {1'b0, len1};
     wire [3:0]  zeros     = phase == INIT ? 4'd15 : entry[19:16];
@@ -251,28 +251,28 @@ module rot_mq_decoder (
 
     always @(posedge clk) begin
         if (phase == CYC_A) begin
-            {qe, nmps, nlps, switch_mps, qe_zeros, qe_norm} <= entry;
+            {qe, nmps, nlps, switch_mps} <= entry[48:20];
+            qe_norm    <= entry[15:0];
             mps        <= state[6];
-            c_inserted <= {c_reg[22:0], 1'b0} + unit_add;
             write_word <= cur_word;
             write_byte <= byte_sel;
         end else if (tile_start) begin
             // INITDEC runs as a renormalization by 15 from C = 0 and CT = 0
-            qe_zeros   <= 4'd15;
             qe_norm    <= 16'h8000;
         end
     end
 
     always @(posedge clk) begin
         if (phase == CYC_A || phase == INIT) begin
-            first_value  <= head_value;
-            first_short  <= unit_short[unit_head];
-            second_value <= unit_value[unit_next];
-            l_ins1       <= ins1;
-            l_ins2       <= ins2;
-            l_shift1     <= zeros - ct_reg;
-            l_shift2     <= zeros - room2[3:0];
+            c_one        <= insert_one;
+            l_source     <= ins2 ? insert_two : (ins1 ? insert_one : c_reg);
+            l_shift      <= zeros - (ins2 ? room2[3:0] : (ins1 ? ct_reg : 4'd0));
+            l_used       <= {1'b0, ins1} + {1'b0, ins2};
             l_ct         <= (ins2 ? room2[3:0] + len2 : (ins1 ? room2[3:0] : ct_reg)) - zeros;
+            r_ins1       <= ct_reg == 4'd0;
+            r_ins2       <= ct_reg <= 4'd1;
+            r_ct1        <= (ct_reg == 4'd0 ? room2[3:0] : ct_reg) - 4'd1;
+            r_ct2        <= (ct_reg <= 4'd1 ? room2[3:0] : ct_reg) - 4'd2;
         end
     end
 
@@ -300,20 +300,18 @@ module rot_mq_decoder (
     wire        decision  = mps ^ lps;
 
     // renormalization by the leading zeros of Qe
-    wire [23:0] l_c       = (c_reg << qe_zeros)
-                          + (l_ins1 ? ({15'd0, first_value} << l_shift1) : 24'd0)
-                          + (l_ins2 ? ({15'd0, second_value} << l_shift2) : 24'd0);
-    wire [1:0]  l_used    = {1'b0, l_ins1} + {1'b0, l_ins2};
+    wire [23:0] l_c       = l_source << l_shift;
 
-    // renormalization by one or two after C - Qe
+    // renormalization by one or two after C - Qe, where C[30:7] with the head unit added is
+    // the first insertion value, aligned for CT = 0 or 1
     wire        r_two     = !a_minus[14];
-    wire        r_ins     = ct_reg == 4'd0 || (ct_reg == 4'd1 && r_two);
-    wire [14:0] i_minus   = c_inserted[23:9] - qe[14:0];
-    wire [23:0] r_base    = r_ins ? {i_minus[14:0], c_inserted[8:0]} : {c_minus[14:0], c_reg[7:0], 1'b0};
+    wire        r_ins     = r_two ? r_ins2 : r_ins1;
+    wire [23:0] c_added   = ct_reg[0] ? c_one : {c_one[22:0], 1'b0};
+    wire [14:0] i_minus   = c_added[23:9] - qe[14:0];
+    wire [23:0] r_base    = r_ins ? {i_minus[14:0], c_added[8:0]} : {c_minus[14:0], c_reg[7:0], 1'b0};
     wire [23:0] r_c       = r_two ? {r_base[22:0], 1'b0} : r_base[23:0];
     wire [15:0] r_a       = r_two ? {a_minus[13:0], 2'b00} : {a_minus[14:0], 1'b0};
-    wire [3:0]  r_len1    = first_short ? 4'd7 : 4'd8;
-    wire [3:0]  r_ct      = (r_ins ? ct_reg + r_len1 : ct_reg) - (r_two ? 4'd2 : 4'd1);
+    wire [3:0]  r_ct      = r_two ? r_ct2 : r_ct1;
 
     wire [5:0]  new_index = lps ? nlps : nmps;
     wire        new_mps   = lps ? mps ^ switch_mps : mps;
