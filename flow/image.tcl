@@ -16,7 +16,7 @@ if {$congestion} {
     foreach {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -allow_congestion
+    global_route -allow_congestion -verbose
     set picture [file join $build_dir images ${stage}_congestion.png]
 }
 file mkdir [file dirname $picture]

@@ -20,7 +20,12 @@ puts $summary [format "wns_ps %.1f" $wns]
 puts $summary [format "tns_ps %.1f" $tns]
 puts $summary [format "worst_slack_ps %.1f" $worst]
 close $summary
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+# Paths are grouped by kind for the report alone, so that the scan enable and the ports don't hide the worst
+# paths between registers.
+group_path -name scan_enable -from [get_ports scan_en]
+group_path -name inputs -from [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+group_path -name outputs -to [all_outputs]
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
     -fields {slew capacitance fanout input_pin net} -digits 1 >> $report
 report_checks -path_delay max -group_path_count 200 -format end >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
