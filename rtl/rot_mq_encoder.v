@@ -77,23 +77,36 @@ module rot_mq_encoder (
     );
 
     // DECISION SEQUENCE
-    // A decision takes cycle A and cycle B. Its word is read in the cycle before A, which is the B of the previous
-    // decision or a waiting cycle, so the read is repeated after every stall.
+    // A decision takes a read cycle, a select cycle and cycles A and B. The next context is known ahead, so in steady
+    // state the read of decision k+1 falls in cycle A of decision k and its select in cycle B, which keeps the SRAM
+    // access out of cycle A. After a stall the sequence starts again from its read.
+    reg         phase_select;
     reg         phase_a;
     reg         phase_b;
+    reg         last_taken;
+    reg         next_value;
+    reg  [9:0]  next_context;
+    reg         next_last;
 
-    wire        decision_ready = (state == STATE_CODE) & ~ctx_clear & pix_valid & (fifo_count <= 3'd2) & ~phase_a
-                                 & ~(phase_b & cur_last);
+    wire        decision_ready = (state == STATE_CODE) & ~ctx_clear & ~last_taken & pix_valid & (fifo_count <= 3'd2)
+                                 & ~phase_select;
 
     assign pix_take = decision_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            phase_select <= 1'b0;
             phase_a <= 1'b0;
             phase_b <= 1'b0;
+            last_taken <= 1'b0;
         end else begin
-            phase_a <= decision_ready;
+            phase_select <= decision_ready;
+            phase_a <= phase_select;
             phase_b <= phase_a;
+            if (tile_accept)
+                last_taken <= 1'b0;
+            else if (decision_ready & pix_last)
+                last_taken <= 1'b1;
         end
     end
 
@@ -108,15 +121,41 @@ module rot_mq_encoder (
     );
 
     always @(posedge take_clk) begin
-        cur_value <= pix_value;
-        cur_context <= pix_context;
-        cur_last <= pix_last;
+        next_value <= pix_value;
+        next_context <= pix_context;
+        next_last <= pix_last;
+    end
+
+    // SELECT CYCLE
+    // The word was read before the write of the decision now in cycle B, so that write is merged here when it is to
+    // the same context.
+    wire [6:0]  word_state = ctx_word[8 * next_context[2:0] +: 7];
+    wire        same_context = (next_context == cur_context);
+    reg  [6:0]  state_q;
+
+    wire select_clk;
+
+    rot_clock_gate u_select_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (phase_select),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always @(posedge select_clk) begin
+        if (ctx_write & same_context)
+            state_q <= write_value[6:0];
+        else
+            state_q <= word_state;
+        cur_value <= next_value;
+        cur_context <= next_context;
+        cur_last <= next_last;
     end
 
     // CYCLE A: STATE AND PROBABILITY TABLE
-    wire [6:0]  ctx_state = ctx_word[8 * cur_context[2:0] +: 7];
-    wire        ctx_mps = ctx_state[6];
-    wire [5:0]  ctx_index = ctx_state[5:0];
+    wire        ctx_mps = state_q[6];
+    wire [5:0]  ctx_index = state_q[5:0];
 
     // Qe, Qe shifted to its leading one, that shift, NMPS, NLPS, SWITCH (ITU-T T.88, Table E.1)
     reg  [48:0] qe_row;
@@ -181,10 +220,48 @@ module rot_mq_encoder (
     wire        qe_row_switch = qe_row[0];
     wire        qe_row_lps = cur_value ^ ctx_mps;
 
+    // A is known in cycle A, and only four values of Qe exceed 0x4000. Against those the two comparisons that
+    // cycle B would otherwise wait for are made here with constants: A < 2 Qe (exchange) and A - Qe < 0x4000
+    // (renormalization by two).
+    reg  [15:0] coder_a;
+    reg         qe_row_below;
+    reg         qe_row_two_shifts;
+
+    always @(*) begin
+        case (ctx_index)
+            6'd0, 6'd6, 6'd14, 6'd46: begin
+                qe_row_below = (coder_a < 16'hAC02);
+                qe_row_two_shifts = (coder_a < 16'h9601);
+            end
+            6'd7, 6'd15: begin
+                qe_row_below = (coder_a < 16'hA802);
+                qe_row_two_shifts = (coder_a < 16'h9401);
+            end
+            6'd16: begin
+                qe_row_below = (coder_a < 16'hA202);
+                qe_row_two_shifts = (coder_a < 16'h9101);
+            end
+            6'd8, 6'd17: begin
+                qe_row_below = (coder_a < 16'h9002);
+                qe_row_two_shifts = (coder_a < 16'h8801);
+            end
+            default: begin
+                qe_row_below = 1'b0;
+                qe_row_two_shifts = 1'b0;
+            end
+        endcase
+    end
+
     reg  [15:0] qe;
     reg  [15:0] qe_norm;
     reg  [3:0]  qe_shift;
+    reg  [5:0]  nmps;
+    reg  [5:0]  nlps;
+    reg         switch_mps;
+    reg         mps;
     reg         lps;
+    reg         below;
+    reg         two_shifts;
 
     wire a_clk;
 
@@ -200,26 +277,37 @@ module rot_mq_encoder (
         qe <= qe_row_qe;
         qe_norm <= qe_row_norm;
         qe_shift <= qe_row_shift;
+        nmps <= qe_row_nmps;
+        nlps <= qe_row_nlps;
+        switch_mps <= qe_row_switch;
+        mps <= ctx_mps;
         lps <= qe_row_lps;
-        write_value <= qe_row_lps ? {1'b0, ctx_mps ^ qe_row_switch, qe_row_nlps} : {1'b0, ctx_mps, qe_row_nmps};
+        below <= qe_row_below;
+        two_shifts <= qe_row_two_shifts;
     end
 
     // CYCLE B: INTERVAL, CODE REGISTER AND RENORMALIZATION
-    // A is at least 0x8000 and Qe at most 0x5601, so A - Qe needs a shift of at most two. The exchange compares
-    // A with 2 Qe so that it does not wait for the subtraction.
-    reg  [15:0] coder_a;
+    // A is at least 0x8000 and Qe at most 0x5601, so A - Qe needs a shift of at most two. A - Qe keeps its top
+    // bit when A[14:0] is at least Qe, which is a comparison and need not wait for the difference.
     reg  [15:0] coder_c;
 
     wire [15:0] diff = coder_a - qe;
-    wire        below = ({1'b0, coder_a} < {qe, 1'b0});
     wire        exchange = below ^ lps;
+    wire        no_shift = (coder_a[14:0] >= qe[14:0]);
     wire [16:0] sum = {1'b0, coder_c} + {1'b0, qe};
-    wire [1:0]  diff_shift = diff[15] ? 2'd0 : (diff[14] ? 2'd1 : 2'd2);
+    wire [1:0]  diff_shift = no_shift ? 2'd0 : (two_shifts ? 2'd2 : 2'd1);
 
     wire [15:0] a_next = exchange ? qe_norm : (diff << diff_shift);
     wire [15:0] c_next = exchange ? (coder_c << qe_shift) : (sum[15:0] << diff_shift);
 
-    assign ctx_write = phase_b & (lps | ~diff[15]);
+    assign ctx_write = phase_b & (lps | ~no_shift);
+
+    always @(*) begin
+        if (lps)
+            write_value = {1'b0, mps ^ switch_mps, nlps};
+        else
+            write_value = {1'b0, mps, nmps};
+    end
 
     // Byte-out work of one decision: carry into the bits above C, number of bits moved up, C before the shift
     wire [22:0] decision_work = {1'b0, ~exchange & sum[16], exchange ? {1'b0, qe_shift} : {3'b000, diff_shift},
@@ -319,6 +407,9 @@ module rot_mq_encoder (
     reg  [4:0]  work_bits;
     reg  [15:0] work_word;
     reg         work_second;
+    reg  [3:0]  work_move;      // bits moved by the next step
+    reg         work_reach;     // the next step ends with BYTEOUT
+    reg         work_done;      // the next step ends the work
     reg  [11:0] c_high;
     reg  [3:0]  ct;
     reg  [7:0]  b;
@@ -329,19 +420,36 @@ module rot_mq_encoder (
     wire        emit_free = ~emit_valid | acc_accept;
 
     wire        step = work_valid & emit_free;
+    wire        byte_out = step & work_reach;
     wire [11:0] c_high_carry = c_high + {11'd0, work_carry};
-    wire        reach_ct = work_flush | (work_bits >= {1'b0, ct});
-    wire [3:0]  move = reach_ct ? ct : work_bits[3:0];
-    wire [27:0] moved = {c_high_carry, work_word} << move;
+    wire [27:0] moved = {c_high_carry, work_word} << work_move;
     wire [11:0] c_high_moved = moved[27:16];
     wire        carry_out = c_high_moved[11];
     wire        b_full = (b == 8'hFF);
     wire        b_near_full = (b == 8'hFE);
     wire        stuff = b_full | (carry_out & b_near_full);
     wire [7:0]  b_out = (carry_out & ~b_full) ? b + 8'd1 : b;
-    wire        work_done = work_flush ? work_second : (~reach_ct | (work_bits[3:0] == ct));
 
     assign fifo_pop = (fifo_count != 3'd0) & (~work_valid | (step & work_done));
+
+    // Plan of the next step
+    // The move, BYTEOUT and end of the next step are registered. CT after this cycle is one of three values (CT kept
+    // or reduced, 7 after a stuffed byte, 8 otherwise), so all three plans are made and the late stuffing choice
+    // picks one.
+    wire [3:0]  ct_kept = (step & ~work_reach) ? ct - work_move : ct;
+    wire        next_flush = fifo_pop ? fifo_head[22] : work_flush;
+    wire        next_second = ~fifo_pop & (work_second | step);
+    wire [4:0]  next_bits = fifo_pop ? fifo_head[20:16] : (step ? work_bits - {1'b0, work_move} : work_bits);
+
+    wire        reach_kept = next_flush | (next_bits >= {1'b0, ct_kept});
+    wire        reach_seven = next_flush | (next_bits >= 5'd7);
+    wire        reach_eight = next_flush | (next_bits >= 5'd8);
+    wire [3:0]  move_kept = reach_kept ? ct_kept : next_bits[3:0];
+    wire [3:0]  move_seven = reach_seven ? 4'd7 : next_bits[3:0];
+    wire [3:0]  move_eight = reach_eight ? 4'd8 : next_bits[3:0];
+    wire        done_kept = next_flush ? next_second : (~reach_kept | (next_bits == {1'b0, ct_kept}));
+    wire        done_seven = next_flush ? next_second : (~reach_seven | (next_bits == 5'd7));
+    wire        done_eight = next_flush ? next_second : (~reach_eight | (next_bits == 5'd8));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -362,9 +470,27 @@ module rot_mq_encoder (
             work_second <= 1'b0;
         end else if (step) begin
             work_carry <= 1'b0;
-            work_bits <= work_bits - {1'b0, move};
+            work_bits <= work_bits - {1'b0, work_move};
             work_word <= moved[15:0];
             work_second <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fifo_pop | step) begin
+            if (!byte_out) begin
+                work_move <= move_kept;
+                work_reach <= reach_kept;
+                work_done <= done_kept;
+            end else if (stuff) begin
+                work_move <= move_seven;
+                work_reach <= reach_seven;
+                work_done <= done_seven;
+            end else begin
+                work_move <= move_eight;
+                work_reach <= reach_eight;
+                work_done <= done_eight;
+            end
         end
     end
 
@@ -382,7 +508,7 @@ module rot_mq_encoder (
             if (tile_accept)
                 tail_done <= 1'b0;
 
-            if (step & reach_ct) begin
+            if (byte_out) begin
                 emit_valid <= ~b_before_start;
             end else if (tail_step) begin
                 emit_valid <= (tail != 2'd1) | ~b_full;
@@ -390,7 +516,7 @@ module rot_mq_encoder (
                 emit_valid <= 1'b0;
             end
 
-            if (step & work_flush & work_second)
+            if (step & work_flush & work_done)
                 tail <= 2'd1;
             else if (tail_step)
                 tail <= tail + 2'd1;
@@ -407,9 +533,9 @@ module rot_mq_encoder (
             b <= 8'd0;
             b_before_start <= 1'b1;
         end else if (step) begin
-            if (!reach_ct) begin
+            if (!work_reach) begin
                 c_high <= c_high_moved;
-                ct <= ct - move;
+                ct <= ct_kept;
             end else if (stuff) begin
                 c_high <= {8'd0, c_high_moved[3:0]};
                 ct <= 4'd7;
@@ -427,7 +553,7 @@ module rot_mq_encoder (
     end
 
     always @(posedge clk) begin
-        if (step & reach_ct)
+        if (byte_out)
             emit_byte <= b_out;
         else if (tail_step)
             emit_byte <= b;
