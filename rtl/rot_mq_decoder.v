@@ -126,10 +126,10 @@ module rot_mq_decoder (
     reg  [2:0]  unit_count;
 
     wire        units_two  = unit_count >= 3'd2;
-    wire        units_sure = unit_count[2] || (unit_count == 3'd3 && produce);
     wire        gen_ready  = gen_on && !unit_count[2];
     wire        gen_take   = gen_ready && data_on && !marker && rx_valid;
     wire        produce    = gen_ready && (marker || !data_on || rx_valid);
+    wire        units_sure = unit_count[2] || (unit_count == 3'd3 && produce);
     wire [7:0]  code_byte  = data_on ? rx_data[8*byte_index +: 8] : 8'hFF;
     wire        new_marker = marker || (prev_ff && code_byte > 8'h8F);
     wire [8:0]  new_value  = new_marker ? 9'h0FF : (prev_ff ? {code_byte, 1'b0} : {1'b0, code_byte});
