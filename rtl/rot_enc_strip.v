@@ -80,11 +80,33 @@ module rot_enc_strip #(
     reg  [7:0]  arrived;
     reg         band_ready;
 
+    // The data register is clocked only in the cycles in which read data can arrive, up to eight after a request.
+    reg  [3:0]  data_window;
+
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             bd_valid_q <= 1'b0;
-        else
+            data_window <= 4'd0;
+        end else begin
             bd_valid_q <= bd_valid;
+            if (br_valid)
+                data_window <= 4'd8;
+            else if (data_window != 4'd0)
+                data_window <= data_window - 4'd1;
+        end
+    end
+
+    wire data_clk;
+
+    rot_clock_gate u_data_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (data_window != 4'd0),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
         bd_data_q <= bd_data;
     end
 
