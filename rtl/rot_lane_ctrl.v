@@ -204,8 +204,6 @@ module rot_lane_ctrl (
                 DECODE:
                     if (tile_ready)
                         state <= WAIT_HEADER;
-                default:
-                    state <= WAIT_HEADER;
             endcase
         end
     end
