@@ -38,7 +38,7 @@ SYNTH_MACRO_LEFS := macros/sram_1r1w_128x64/sram_1r1w_128x64.lef $(ASAP7_DIR)/le
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # SYNTHESIS
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_BLACKBOXES_rot_top := rot_lane rot_buffer
 SYNTH_RESETS_rot_lane := rst_n
 SYNTH_RESETS_rot_buffer := rst_n
