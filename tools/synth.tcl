@@ -34,13 +34,18 @@ set_clock_latency 0 [all_clocks]
 
 # CLOCK GATES
 # Every clock gate of the RTL stays, also one whose enable is constant.
-set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
+set instances [delete_from_list [get_cells -hierarchical *] [all_registers -cells]]
+set_dont_touch [get_cells -filter "ref_name == ICGx1_ASAP7_75t_R" $instances]
 
 # SYNTHESIS
 # Paths between registers get 5% beyond the layout's derates, as room for what placement loses.
 set_layout_estimate -figures [list leak_price $env(SYNTH_LEAK_PRICE) derate 0.05]
-synthesize -effort $env(SYNTH_EFFORT)
+synthesize -effort $env(SYNTH_EFFORT) -stages $out_dir/stages
 write_netlist $out_dir/synth.v
+
+# EQUIVALENCE INPUTS
+# The stages guide the equivalence checker from the RTL to the netlist, against this reference of the RTL.
+write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 
 # REPORTS
 report_results > $out_dir/synth_results.rpt
