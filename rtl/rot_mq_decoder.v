@@ -229,22 +229,23 @@ module rot_mq_decoder (
 
     // CYCLE A
     // State byte of the context, Qe lookup, and the word of the next context presented.
-    wire [2:0]  byte_sel  = {cur_sel2, sel1, sel0};
-    wire [6:0]  state     = ctx_rd_data[8*byte_sel +: 7];
-    wire [48:0] entry     = qe_entry(state[5:0]);
-    // C with the units that a renormalization may take, as BYTEIN adds them when CT reaches 0
-    wire [1:0]  unit_next = unit_head + 2'd1;
-    wire [3:0]  len1      = unit_short[unit_head] ? 4'd7 : 4'd8;
-    wire [3:0]  len2      = unit_short[unit_next] ? 4'd7 : 4'd8;
+    wire [2:0]  byte_sel   = {cur_sel2, sel1, sel0};
+    wire [6:0]  state      = ctx_rd_data[8*byte_sel +: 7];
+    wire [48:0] entry      = qe_entry(state[5:0]);
+
+    // C with the units that a renormalization may take, added as BYTEIN adds them when CT reaches 0
+    wire [1:0]  unit_next  = unit_head + 2'd1;
+    wire [3:0]  len1       = unit_short[unit_head] ? 4'd7 : 4'd8;
+    wire [3:0]  len2       = unit_short[unit_next] ? 4'd7 : 4'd8;
     wire [23:0] insert_one = (c_reg << ct_reg) + {15'd0, unit_value[unit_head]};
     wire [23:0] insert_two = (insert_one << len1) + {15'd0, unit_value[unit_next]};
 
     // shift amounts and unit counts of the renormalization by the zeros of Qe
-    wire [4:0]  room1     = {1'b0, ct_reg};
-    wire [4:0]  room2     = {1'b0, ct_reg} + {1'b0, len1};
-    wire [3:0]  zeros     = phase == INIT ? 4'd15 : entry[19:16];
-    wire        ins1      = room1 < {1'b0, zeros};
-    wire        ins2      = room2 < {1'b0, zeros};
+    wire [4:0]  room1      = {1'b0, ct_reg};
+    wire [4:0]  room2      = {1'b0, ct_reg} + {1'b0, len1};
+    wire [3:0]  zeros      = phase == INIT ? 4'd15 : entry[19:16];
+    wire        ins1       = room1 < {1'b0, zeros};
+    wire        ins2       = room2 < {1'b0, zeros};
 
     assign ctx_rd_en   = phase == CYC_A || (phase == READ && units_two);
     assign ctx_rd_addr = phase == READ ? cur_word : next_word;
@@ -302,8 +303,8 @@ module rot_mq_decoder (
     // renormalization by the leading zeros of Qe
     wire [23:0] l_c       = l_source << l_shift;
 
-    // renormalization by one or two after C - Qe, where C[30:7] with the head unit added is
-    // the first insertion value, aligned for CT = 0 or 1
+    // renormalization by one or two after C - Qe, with c_added as C[30:7] plus the head unit
+    // placed for CT = 0 or 1
     wire        r_two     = !a_minus[14];
     wire        r_ins     = r_two ? r_ins2 : r_ins1;
     wire [23:0] c_added   = ct_reg[0] ? c_one : {c_one[22:0], 1'b0};
