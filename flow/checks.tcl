@@ -50,7 +50,8 @@ foreach inst $macros {
     }
 }
 judge macros [expr {[llength $macros] > 0 && [llength $faults] == 0}] "[llength $macros] macros [join $faults {, }]"
-judge placement [expr {![catch {check_placement -verbose} message]}] "check_placement $message"
+set failed [catch {check_placement -verbose} message]
+judge placement [expr {!$failed}] "check_placement [expr {$failed ? $message : {}}]"
 
 # SUPPLIES
 set unconnected {}
@@ -63,7 +64,8 @@ foreach inst [$block getInsts] {
 }
 judge supply_pins [expr {[llength $unconnected] == 0}] "[llength $unconnected] unconnected [lrange $unconnected 0 4]"
 foreach net {VDD VSS} {
-    judge grid_$net [expr {![catch {check_power_grid -net $net} message]}] "check_power_grid $message"
+    set failed [catch {check_power_grid -net $net} message]
+    judge grid_$net [expr {!$failed}] "check_power_grid [expr {$failed ? $message : {}}]"
 }
 
 if {[llength $failures]} {
