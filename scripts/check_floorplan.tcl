@@ -183,11 +183,12 @@ proc scan_successors {net} {
 }
 
 set faults {}
+set detail "[llength $flops] scan flops"
 if {[llength $plain]} {
     lappend faults "[llength $plain] flops or latches are not scan flops, such as [lrange $plain 0 2]"
 }
 if {[llength $stitched] == 0} {
-    set detail "[llength $flops] scan flops, chains not stitched yet"
+    append detail ", chains not stitched yet"
 } elseif {[llength $stitched] != [llength $flops]} {
     lappend faults "[llength $stitched] of [llength $flops] scan flops stitched"
 } else {
