@@ -14,10 +14,15 @@ source [file join $flow_dir scan_chains.tcl]
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_master
 repair_design
-foreach tie [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match TIE* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
-}]] {
-    repair_tie_fanout $tie/[expr {[string match TIEHI* $tie] ? "H" : "L"}]
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+        dict set ties $master [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    }
+}
+dict for {master pin} $ties {
+    repair_tie_fanout $master/$pin
 }
 
 # DETAILED PLACEMENT
