@@ -172,6 +172,7 @@ module rot_tb;
   ring_forward_t ring_forward_q [$];
   logic        ring_pin_prev = 1'b1;
   int          ring_fall_edges;
+  longint      ring_release_cycle;
   bit          ring_out_live;
   bit          reply_pending;
   bit          reply_optional;
@@ -482,7 +483,7 @@ module rot_tb;
           core_running = 1'b1;
           core_ready_cycle = core_cycle;
           core_ready_edges = core_rise_edges;
-          $display("core reset %0d: ready at the %0d. edge after core_rst_n was sampled high",
+          $display("core reset %0d: ready %0d edges after core_rst_n was sampled high",
                    core_resets, core_rise_edges);
         end else if (core_rise_edges >= 12) begin
           fail("s_axis_tready still low at the 12th edge after core_rst_n was sampled high");
@@ -727,6 +728,7 @@ module rot_tb;
     int          latency;
     @(ring_step_done);
     ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
     ring_access(KIND_READ, address, 16'h0000, 3, status, value, latency);
     if (latency < 0)
       return;
@@ -737,13 +739,21 @@ module rot_tb;
       fail($sformatf("%s, read at the 4th ring edge after ring reset: reply after %0d ring cycles", what, latency));
   endtask
 
+  // RING_STATUS may read 1 for 3 ring cycles after words are first taken, so this read is sampled on the
+  // 7th ring edge after the release.
+  task automatic status_after_ring_reset();
+    while (ring_cycle + 1 < ring_release_cycle + 7)
+      @(ring_step_done);
+    ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS 7 ring edges after ring reset");
+  endtask
+
   task automatic power_up();
     wait_core(40);
     core_reset_release();
     wait_core_ready();
     wait_ring(2);
-    ring_reset_release(REG_RING_STATUS, 16'h0000, "power-up RING_STATUS");
-    ring_read(REG_ID, 16'h5254, "power-up ID");
+    ring_reset_release(REG_ID, 16'h5254, "power-up ID");
+    status_after_ring_reset();
     ring_read(REG_BANK_FREE, 16'h00FF, "power-up BANK_FREE");
   endtask
 
@@ -888,9 +898,9 @@ module rot_tb;
     reply_optional = 1'b0;
     reply_pending = 1'b0;
     ring_reset_release(REG_ID, 16'h5254, "ID");
+    status_after_ring_reset();
     ring_read(REG_CTRL, 16'h0001, "CTRL after ring reset");
     ring_read(REG_SCRATCH, 16'h0000, "SCRATCH after ring reset");
-    ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS after ring reset");
     finish_run();
   endtask
 
@@ -1134,8 +1144,8 @@ module rot_tb;
     ring_send(32'h0055_AA00, 6, 2'd0);
     wait_ring(9);
     ring_reset_release(REG_SCRATCH, 16'h0000, "SCRATCH");
+    status_after_ring_reset();
     ring_read(REG_CTRL, 16'h0003, "CTRL after ring reset");
-    ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS after ring reset");
     wait_ring(20);
     finish_run();
   endtask
