@@ -28,43 +28,44 @@ module rot_dispatch (
     genvar i;
 
     // INPUT SKID BUFFER
-    // Two entries behind a registered ready: a beat taken in the cycle that ready falls still has a place.
+    // A head register and a skid register behind a registered ready: a beat taken in the cycle that ready
+    // falls still has a place.
     reg         ready_q;
-    reg  [1:0]  skid_count;
-    reg         skid_wr;
-    reg         skid_rd;
-    reg  [66:0] skid_entry0;    // {dest, last, data}
-    reg  [66:0] skid_entry1;
+    reg         head_valid;
+    reg  [66:0] head;           // {dest, last, data}
+    reg         skid_valid;
+    reg  [66:0] skid;
 
-    wire        accept = s_axis_tvalid & ready_q;
-
-    always @(posedge clk) begin
-        if (ready_q && !skid_wr)
-            skid_entry0 <= {s_axis_tdest, s_axis_tlast, s_axis_tdata};
-        if (ready_q && skid_wr)
-            skid_entry1 <= {s_axis_tdest, s_axis_tlast, s_axis_tdata};
-    end
-
-    wire [66:0] head       = skid_rd ? skid_entry1 : skid_entry0;
-    wire        head_valid = (skid_count != 2'd0);
-    wire [1:0]  head_dest  = head[66:65];
+    wire        accept    = s_axis_tvalid & ready_q;
+    wire [66:0] port_beat = {s_axis_tdest, s_axis_tlast, s_axis_tdata};
+    wire [1:0]  head_dest = head[66:65];
 
     wire [3:0]  fifo_full;
-    wire        push       = head_valid & ~fifo_full[head_dest];
-    wire [1:0]  skid_left  = skid_count - {1'b0, push};
+    wire        push      = head_valid & ~fifo_full[head_dest];
+    wire        head_free = ~head_valid | push;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_q    <= 1'b0;
-            skid_count <= 2'd0;
-            skid_wr    <= 1'b0;
-            skid_rd    <= 1'b0;
+            head_valid <= 1'b0;
+            skid_valid <= 1'b0;
         end else begin
-            ready_q    <= accept ? (skid_left == 2'd0) : (skid_left != 2'd2);
-            skid_count <= skid_left + {1'b0, accept};
-            skid_wr    <= skid_wr ^ accept;
-            skid_rd    <= skid_rd ^ push;
+            if (head_free) begin
+                head_valid <= skid_valid | accept;
+                skid_valid <= skid_valid & accept;
+                ready_q    <= ~(skid_valid & accept);
+            end else begin
+                skid_valid <= skid_valid | accept;
+                ready_q    <= ~(skid_valid | accept);
+            end
         end
+    end
+
+    always @(posedge clk) begin
+        if (head_free)
+            head <= skid_valid ? skid : port_beat;
+        if (head_free ? skid_valid : ~skid_valid)
+            skid <= port_beat;
     end
 
     assign s_axis_tready = ready_q;
@@ -75,7 +76,8 @@ module rot_dispatch (
             wire        lane_push   = push & (head_dest == n);
             wire        lane_accept = accept & (s_axis_tdest == n);
 
-            reg  [4:0]  count;
+            reg  [3:0]  count;
+            reg         full;
             reg  [3:0]  wr_ptr;
             reg  [3:0]  rd_ptr;
             reg  [4:0]  held;          // beats taken from the stream and not yet sent to the lane
@@ -83,9 +85,9 @@ module rot_dispatch (
             reg         stream_ready_q;
             reg         credit_in_q;
 
-            wire        pop = (count != 5'd0) & (credit != 4'd0);
+            wire        pop = (count != 4'd0) & (credit != 4'd0);
 
-            assign fifo_full[n] = (count == DEPTH);
+            assign fifo_full[n] = full;
 
             // FIFO STORAGE
             wire [64:0] entry [0:DEPTH-1];
@@ -114,14 +116,20 @@ module rot_dispatch (
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    count          <= 5'd0;
+                    count          <= 4'd0;
+                    full           <= 1'b0;
                     wr_ptr         <= 4'd0;
                     rd_ptr         <= 4'd0;
                     held           <= 5'd0;
                     credit         <= LANE_CREDITS;
                     stream_ready_q <= 1'b0;
                 end else begin
-                    count          <= count + {4'd0, lane_push} - {4'd0, pop};
+                    case ({lane_push, pop})
+                        2'b10:   count <= count + 4'd1;
+                        2'b01:   count <= count - 4'd1;
+                        default: count <= count;
+                    endcase
+                    full           <= (full & ~pop) | (lane_push & ~pop & (count == DEPTH - 1));
                     if (lane_push)
                         wr_ptr <= (wr_ptr == DEPTH - 1) ? 4'd0 : wr_ptr + 4'd1;
                     if (pop)

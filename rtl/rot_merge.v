@@ -81,6 +81,7 @@ module rot_merge (
 
             // FIFO STORAGE
             reg  [3:0]  count;
+            reg         nonempty;
             reg  [2:0]  wr_ptr;
             reg  [2:0]  rd_ptr;
             wire [64:0] entry [0:DEPTH-1];
@@ -104,18 +105,24 @@ module rot_merge (
                 assign entry[i] = entry_q;
             end
 
-            assign ready[n] = (count != 4'd0);
+            assign ready[n] = nonempty;
             assign head[n]  = entry[rd_ptr];
 
             // FIFO STATE AND CREDIT RETURN
             always @(posedge clk) begin
                 if (!rst_n) begin
                     count    <= 4'd0;
+                    nonempty <= 1'b0;
                     wr_ptr   <= 3'd0;
                     rd_ptr   <= 3'd0;
                     credit_q <= 1'b0;
                 end else begin
-                    count    <= count + {3'd0, in_valid} - {3'd0, pop[n]};
+                    case ({in_valid, pop[n]})
+                        2'b10:   count <= count + 4'd1;
+                        2'b01:   count <= count - 4'd1;
+                        default: count <= count;
+                    endcase
+                    nonempty <= in_valid | (count > {3'd0, pop[n]});
                     wr_ptr   <= wr_ptr + {2'd0, in_valid};
                     rd_ptr   <= rd_ptr + {2'd0, pop[n]};
                     credit_q <= pop[n];
@@ -138,20 +145,24 @@ module rot_merge (
             first <= ~(pop | (pop - 4'd1));
     end
 
+    // The beat is chosen without regard to the skid, which then takes it or lets it wait in its FIFO.
     reg  [66:0] beat;
     integer     k;
 
     always @(*) begin
         beat = 67'd0;
         for (k = 0; k < 4; k = k + 1)
-            beat = beat | ({67{pop[k]}} & {k[1:0], head[k]});
+            beat = beat | ({67{choice[k]}} & {k[1:0], head[k]});
     end
 
     wire        push = (pop != 4'd0);
 
     // OUTPUT SKID BUFFER
-    // The output register moves only when it is empty or taken, and a beat chosen while it is held waits in the skid.
+    // The output register moves only when it is empty or taken, and a beat chosen while it is held waits in the
+    // skid. m_axis_tready only selects the output register's next value.
     wire        out_free = ~m_axis_tvalid | m_axis_tready;
+    wire        next_valid = skid_valid | (ready != 4'd0);
+    wire [66:0] next_beat  = skid_valid ? skid_beat : beat;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -161,11 +172,8 @@ module rot_merge (
             m_axis_tdest  <= 2'd0;
             skid_valid    <= 1'b0;
         end else if (out_free) begin
-            m_axis_tvalid <= skid_valid | push;
-            if (skid_valid)
-                {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= skid_beat;
-            else if (push)
-                {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= beat;
+            m_axis_tvalid <= next_valid;
+            {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= next_beat;
             skid_valid    <= 1'b0;
         end else if (push) begin
             skid_valid    <= 1'b1;
@@ -173,7 +181,7 @@ module rot_merge (
     end
 
     always @(posedge clk) begin
-        if (push && !out_free)
+        if (~skid_valid)
             skid_beat <= beat;
     end
 
