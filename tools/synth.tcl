@@ -24,7 +24,10 @@ set_reset_inputs $env(SYNTH_RESETS)
 # none holds its complement, so that equivalence checks name stored values.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+
+# A choice whose select is unknown from power-up is built as gates where the cells would otherwise lose a value
+# that the RTL knows, so that four-state simulations of the netlist agree with the RTL after reset.
+set_design_rules -same_polarity -needed_arms
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
