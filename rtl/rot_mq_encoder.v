@@ -287,14 +287,41 @@ module rot_mq_encoder (
     end
 
     // CYCLE B: INTERVAL, CODE REGISTER AND RENORMALIZATION
-    // A is at least 0x8000 and Qe at most 0x5601, so A - Qe needs a shift of at most two. A - Qe keeps its top
-    // bit when A[14:0] is at least Qe, which is a comparison and need not wait for the difference.
+    // A is at least 0x8000 and Qe at most 0x5601, so A - Qe needs a shift of at most two.
     reg  [15:0] coder_c;
 
-    wire [15:0] diff = coder_a - qe;
+    // Sum with carry in and out, as a parallel-prefix adder. Written out so that synthesis keeps a logarithmic
+    // carry path in place of the ripple adder that it otherwise picks for the loop.
+    function [16:0] prefix_add;
+        input [15:0] x;
+        input [15:0] y;
+        input        carry_in;
+        reg   [16:0] generate_bits;
+        reg   [16:0] propagate_bits;
+        reg   [15:0] half_sum;
+        integer      span;
+        integer      i;
+        begin
+            generate_bits = {x & y, carry_in};
+            propagate_bits = {x ^ y, 1'b0};
+            half_sum = x ^ y;
+            for (span = 1; span < 17; span = span * 2) begin
+                for (i = 16; i >= span; i = i - 1) begin
+                    generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+                    propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+                end
+            end
+            prefix_add = {generate_bits[16], half_sum ^ generate_bits[15:0]};
+        end
+    endfunction
+
+    wire [15:0] diff;
+    wire        diff_carry_unused;
+
+    assign {diff_carry_unused, diff} = prefix_add(coder_a, ~qe, 1'b1);
     wire        exchange = below ^ lps;
-    wire        no_shift = (coder_a[14:0] >= qe[14:0]);
-    wire [16:0] sum = {1'b0, coder_c} + {1'b0, qe};
+    wire        no_shift = diff[15];
+    wire [16:0] sum = prefix_add(coder_c, qe, 1'b0);
     wire [1:0]  diff_shift = no_shift ? 2'd0 : (two_shifts ? 2'd2 : 2'd1);
 
     wire [15:0] a_next = exchange ? qe_norm : (diff << diff_shift);
@@ -401,6 +428,8 @@ module rot_mq_encoder (
     // BYTE-OUT ENGINE
     // One step a cycle moves C up by min(CT, bits left) and runs BYTEOUT when CT reaches 0. The engine keeps the bits
     // of C above bit 15 (bits 27:16 of the register in ITU-T T.88, Annex E), so the carry never enters the loop.
+    // A work's carry is added as it is taken from the queue when the engine is idle, which is the usual case, and
+    // otherwise in a step of its own, so that no increment lies before the shift.
     reg         work_valid;
     reg         work_flush;
     reg         work_carry;
@@ -417,29 +446,30 @@ module rot_mq_encoder (
     reg  [1:0]  tail;
 
     wire        acc_accept;
-    wire        emit_free = ~emit_valid | acc_accept;
+    wire        emit_free = ~emit_valid | ~acc_full;
 
     wire        step = work_valid & emit_free;
-    wire        byte_out = step & work_reach;
-    wire [11:0] c_high_carry = c_high + {11'd0, work_carry};
-    wire [27:0] moved = {c_high_carry, work_word} << work_move;
+    wire        carry_step = step & work_carry;
+    wire        shift_step = step & ~work_carry;
+    wire        byte_out = shift_step & work_reach;
+    wire [27:0] moved = {c_high, work_word} << work_move;
     wire [11:0] c_high_moved = moved[27:16];
     wire        carry_out = c_high_moved[11];
     wire        b_full = (b == 8'hFF);
     wire        b_near_full = (b == 8'hFE);
     wire        stuff = b_full | (carry_out & b_near_full);
-    wire [7:0]  b_out = (carry_out & ~b_full) ? b + 8'd1 : b;
 
-    assign fifo_pop = (fifo_count != 3'd0) & (~work_valid | (step & work_done));
+    assign fifo_pop = (fifo_count != 3'd0) & (~work_valid | (shift_step & work_done));
+    wire        idle_pop = fifo_pop & ~work_valid;
 
     // Plan of the next step
     // The move, BYTEOUT and end of the next step are registered. CT after this cycle is one of three values (CT kept
     // or reduced, 7 after a stuffed byte, 8 otherwise), so all three plans are made and the late stuffing choice
     // picks one.
-    wire [3:0]  ct_kept = (step & ~work_reach) ? ct - work_move : ct;
+    wire [3:0]  ct_kept = (shift_step & ~work_reach) ? ct - work_move : ct;
     wire        next_flush = fifo_pop ? fifo_head[22] : work_flush;
-    wire        next_second = ~fifo_pop & (work_second | step);
-    wire [4:0]  next_bits = fifo_pop ? fifo_head[20:16] : (step ? work_bits - {1'b0, work_move} : work_bits);
+    wire        next_second = ~fifo_pop & (work_second | shift_step);
+    wire [4:0]  next_bits = fifo_pop ? fifo_head[20:16] : (shift_step ? work_bits - {1'b0, work_move} : work_bits);
 
     wire        reach_kept = next_flush | (next_bits >= {1'b0, ct_kept});
     wire        reach_seven = next_flush | (next_bits >= 5'd7);
@@ -456,7 +486,7 @@ module rot_mq_encoder (
             work_valid <= 1'b0;
         end else if (fifo_pop) begin
             work_valid <= 1'b1;
-        end else if (step & work_done) begin
+        end else if (shift_step & work_done) begin
             work_valid <= 1'b0;
         end
     end
@@ -464,12 +494,13 @@ module rot_mq_encoder (
     always @(posedge clk) begin
         if (fifo_pop) begin
             work_flush <= fifo_head[22];
-            work_carry <= fifo_head[21];
+            work_carry <= fifo_head[21] & ~idle_pop;
             work_bits <= fifo_head[20:16];
             work_word <= fifo_head[15:0];
             work_second <= 1'b0;
-        end else if (step) begin
+        end else if (carry_step) begin
             work_carry <= 1'b0;
+        end else if (shift_step) begin
             work_bits <= work_bits - {1'b0, work_move};
             work_word <= moved[15:0];
             work_second <= 1'b1;
@@ -477,7 +508,7 @@ module rot_mq_encoder (
     end
 
     always @(posedge clk) begin
-        if (fifo_pop | step) begin
+        if (fifo_pop | shift_step) begin
             if (!byte_out) begin
                 work_move <= move_kept;
                 work_reach <= reach_kept;
@@ -516,7 +547,7 @@ module rot_mq_encoder (
                 emit_valid <= 1'b0;
             end
 
-            if (step & work_flush & work_done)
+            if (shift_step & work_flush & work_done)
                 tail <= 2'd1;
             else if (tail_step)
                 tail <= tail + 2'd1;
@@ -532,7 +563,11 @@ module rot_mq_encoder (
             ct <= 4'd12;
             b <= 8'd0;
             b_before_start <= 1'b1;
-        end else if (step) begin
+        end else if (idle_pop) begin
+            c_high <= c_high + {11'd0, fifo_head[21]};
+        end else if (carry_step) begin
+            c_high <= c_high + 12'd1;
+        end else if (shift_step) begin
             if (!work_reach) begin
                 c_high <= c_high_moved;
                 ct <= ct_kept;
@@ -552,12 +587,18 @@ module rot_mq_encoder (
         end
     end
 
+    // The carry into b is passed on with the byte and added in the packetizer, so that no increment follows the
+    // shift in this cycle.
+    reg         emit_carry;
+
     always @(posedge clk) begin
-        if (byte_out)
-            emit_byte <= b_out;
-        else if (tail_step)
+        if (byte_out | tail_step) begin
             emit_byte <= b;
+            emit_carry <= byte_out & carry_out & ~b_full;
+        end
     end
+
+    wire [7:0]  code_next = emit_byte + {7'd0, emit_carry};
 
     // PACKETIZER
     // Code bytes fill a beat from the lowest byte lane; the last beat of a tile is padded with zeros.
@@ -568,7 +609,8 @@ module rot_mq_encoder (
     wire        send_trailer = (state == STATE_TAIL) & ~header_pending & (credits != 4'd0);
     wire        send = send_header | send_full | send_partial | send_trailer;
 
-    assign acc_accept = emit_valid & (~acc_full | send_full);
+    // A full beat waits for its send before the next byte enters, which keeps the credit out of the engine's step.
+    assign acc_accept = emit_valid & ~acc_full;
 
     wire [63:0] acc_word;
     wire [63:0] acc_mask;
@@ -588,7 +630,7 @@ module rot_mq_encoder (
             );
 
             always @(posedge lane_clk) begin
-                code_byte <= emit_byte;
+                code_byte <= code_next;
             end
 
             assign acc_word[8 * lane +: 8] = code_byte;
