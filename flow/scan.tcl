@@ -71,8 +71,19 @@ proc remove_constant_driver {net} {
     }
 }
 
+# A scan output that a partition drives belongs to the partition's chains and stays.
+proc driven_by_partition {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach bterm [$block getBTerms] {
-    if {[string match {scan_out\[*} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    if {[string match {scan_out\[*} [$bterm getName]] && [$bterm getNet] ne "NULL"
+            && ![driven_by_partition [$bterm getNet]]} {
         remove_constant_driver [$bterm getNet]
     }
 }
