@@ -5,6 +5,7 @@
     "rtl/rot_dispatch.v",
     "rtl/rot_merge.v",
     "rtl/rot_ring_node.v",
+    "rtl/rot_core_regs.v",
     "rtl/rot_reset_sync.v",
     "rtl/rot_sync.v",
     "rtl/rot_clock_gate.v",
@@ -63,6 +64,7 @@
       "rtl/rot_dispatch.v",
       "rtl/rot_merge.v",
       "rtl/rot_ring_node.v",
+      "rtl/rot_core_regs.v",
       "rtl/rot_reset_sync.v",
       "rtl/rot_sync.v",
       "rtl/rot_clock_gate.v",
@@ -110,7 +112,7 @@
     "fakeram_256x64"
   ],
   "flow": {
-    "config": "flow/rot_top/config.tcl",
+    "config": "flow/rot_top.tcl",
     "sdc": [
       "constraints/rot_top/flow.sdc"
     ]

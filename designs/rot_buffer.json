@@ -38,6 +38,7 @@
       "rtl/rot_dispatch.v",
       "rtl/rot_merge.v",
       "rtl/rot_ring_node.v",
+      "rtl/rot_core_regs.v",
       "rtl/rot_reset_sync.v",
       "rtl/rot_sync.v",
       "rtl/rot_clock_gate.v",
@@ -83,7 +84,7 @@
     "fakeram_256x64"
   ],
   "flow": {
-    "config": "flow/rot_buffer/config.tcl",
+    "config": "flow/rot_buffer.tcl",
     "sdc": [
       "constraints/rot_buffer/flow.sdc"
     ]

@@ -39,6 +39,7 @@
       "rtl/rot_dispatch.v",
       "rtl/rot_merge.v",
       "rtl/rot_ring_node.v",
+      "rtl/rot_core_regs.v",
       "rtl/rot_reset_sync.v",
       "rtl/rot_sync.v",
       "rtl/rot_clock_gate.v",
@@ -84,7 +85,7 @@
     "sram_1r1w_128x64"
   ],
   "flow": {
-    "config": "flow/rot_lane/config.tcl",
+    "config": "flow/rot_lane.tcl",
     "sdc": [
       "constraints/rot_lane/flow.sdc"
     ]
