@@ -66,7 +66,7 @@ build/%/synth.v: rtl/%.v $(wildcard rtl/*.v) $(wildcard constraints/*.sdc constr
 	SYNTH_SDC=constraints/$*/func.sdc DESIGN_HOME=$(CURDIR) \
 	$(GATESYN) --run-record build/$*/synth_run.json tools/synth.tcl $* build/$* 2>&1 | tee build/$*/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
-	sed -n 's/.*FLOW-040.* met with \([0-9.]*\) ps.*/estimate_slack_ps \1/p; s/.*FLOW-040.* missed by \([0-9.]*\) ps.*/estimate_slack_ps -\1/p' \
+	@sed -n 's/.*FLOW-040.* met with \([0-9.]*\) ps.*/estimate_slack_ps \1/p; s/.*FLOW-040.* missed by \([0-9.]*\) ps.*/estimate_slack_ps -\1/p' \
 		build/$*/synth.log >> build/$*/synth_cells.rpt
 
 .PRECIOUS: build/%/synth.v
