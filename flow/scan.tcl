@@ -7,7 +7,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SCAN FLOPS
 # A flop is replaced by its scan twin of the same drive and threshold voltage, under the same name, with D, CLK
-# and QN on the same nets and SE on scan_en. SI stays open until the chains are stitched after placement.
+# and QN on the same nets, SE on scan_en and in the same placement group. SI stays open until the chains are
+# stitched after placement.
 set swapped 0
 set refused {}
 foreach inst [$block getInsts] {
@@ -27,8 +28,12 @@ foreach inst [$block getInsts] {
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $cell]_$flavour] $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict for {pin net} $nets {
         if {$net ne "NULL"} {
             [$scan_flop findITerm $pin] connect $net
