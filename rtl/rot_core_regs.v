@@ -173,20 +173,10 @@ module rot_core_regs (
         end
     end
 
-    wire hold_clk;
-
-    rot_clock_gate u_hold_gate (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (busy),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always @(posedge hold_clk) begin
-        if (!rst_n)
-            ring_rdata <= 16'd0;
-        else
+    // The read value is not cleared by reset, so that an acknowledge that the ring still sees after the core
+    // has entered reset returns the value read before it.
+    always @(posedge clk) begin
+        if (busy)
             ring_rdata <= read_value;
     end
 
