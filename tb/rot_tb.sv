@@ -130,6 +130,7 @@ module rot_tb;
   int          burst_lane;
   int          burst_count;
   int          burst_limit;
+  bit          burst_past_last;    // the burst may go on into the next packet
   int          source_policy;
   int          rr_next;
   int          packet_lane;
@@ -333,7 +334,7 @@ module rot_tb;
           $display("rule-breaking burst of %0d beats ended, s_axis_tready low for %0d cycles",
                    burst_count, tready_low_cycles);
         end
-      end else if (beat[64] || burst_count >= burst_limit) begin
+      end else if ((beat[64] && !burst_past_last) || burst_count >= burst_limit) begin
         burst_open = 1'b0;
       end
     end
@@ -426,6 +427,7 @@ module rot_tb;
     burst_lane = lane;
     burst_count = 0;
     burst_limit = random_burst_length ? 1 + random_below(8) : 8;
+    burst_past_last = source_policy == POLICY_RANDOM && random_below(2) == 0;
     src_valid = 1'b1;
     src_lane = 2'(lane);
     src_beat = send_q[lane][0];
