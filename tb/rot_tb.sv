@@ -139,6 +139,7 @@ module rot_tb;
   bit          probe_in_reset = 1'b1;
   bit          first_beat_pending;
   longint      beats_sent;
+  int          last_packet_beats [4];
 
   // rule-breaking burst on lane 0
   int          break_state;      // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
@@ -269,8 +270,10 @@ module rot_tb;
   task automatic queue_case(input string case_name, input int lane, input int first, input int count);
     beat_t beats [$];
     read_packets(case_name, lane, "in", first, count, beats);
-    foreach (beats[i])
+    foreach (beats[i]) begin
       send_q[lane].push_back(beats[i]);
+      last_packet_beats[lane] = i == 0 || beats[i - 1][64] ? 1 : last_packet_beats[lane] + 1;
+    end
     read_packets(case_name, lane, "out", first, count, beats);
     expect_beats(lane, beats);
   endtask
@@ -903,6 +906,15 @@ module rot_tb;
     status_after_ring_reset();
     ring_read(REG_CTRL, 16'h0001, "CTRL after ring reset");
     ring_read(REG_SCRATCH, 16'h0000, "SCRATCH after ring reset");
+
+    // CTRL is sampled at the header, so inverting lanes 1 to 3 during their last tile changes nothing
+    while (core_cycle < 50000)
+      @(core_step_done);
+    for (int lane = 1; lane < 4; lane++)
+      if (send_q[lane].size() >= last_packet_beats[lane])
+        fail($sformatf("bench: header of the last tile of lane %0d not sent before the CTRL change", lane));
+    ring_write(REG_CTRL, 16'h000F, "CTRL change during the last tiles");
+    ring_read(REG_CTRL, 16'h000F, "CTRL read back");
     finish_run();
   endtask
 
