@@ -1,4 +1,4 @@
-// Buffer partition: eight tile banks, the crossbars, block permutation and the bank pool.
+// Buffer partition with the eight tile banks, both crossbars and the bank pool.
 module rot_buffer #(
     parameter TILE_W = 128
 ) (

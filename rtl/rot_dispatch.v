@@ -1,4 +1,4 @@
-// Input stream dispatcher: skid buffer, lane FIFOs, stream credits and the beat credits towards the lanes.
+// Input stream dispatcher that spreads the beats over the lanes under stream and lane credits.
 module rot_dispatch (
     input  wire         clk,
     input  wire         rst_n,
@@ -29,7 +29,8 @@ module rot_dispatch (
 
     // INPUT SKID BUFFER
     // A head register and a skid register behind a registered ready: a beat taken in the cycle that ready
-    // falls still has a place.
+    // falls still has a place. Ready is low whenever the skid is full, so the skid never takes a beat while
+    // it holds one.
     reg         ready_q;
     reg         head_valid;
     reg  [66:0] head;           // {dest, last, data}
@@ -64,7 +65,7 @@ module rot_dispatch (
     always @(posedge clk) begin
         if (head_free)
             head <= skid_valid ? skid : port_beat;
-        if (head_free ? skid_valid : ~skid_valid)
+        if (!skid_valid)
             skid <= port_beat;
     end
 

@@ -1,4 +1,4 @@
-// Output stream merger: lane FIFOs with beat credits, round-robin choice per beat and the output skid buffer.
+// Output stream merger that interleaves the lanes' beats in round-robin order.
 module rot_merge (
     input  wire         clk,
     input  wire         rst_n,

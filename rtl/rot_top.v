@@ -1,4 +1,4 @@
-// Top level: four lanes, the buffer partition, the stream dispatcher and merger, and the register ring.
+// Top level joining the four lanes, the buffer partition, the stream units and the register ring.
 module rot_top #(
     parameter TILE_W = 128
 ) (
