@@ -142,7 +142,7 @@ def check_back_to_back(white_ending, follower, writer, reader, width=tile.TILE_W
 
     contexts = tile.tile_contexts(reader, width)
     check(CONTEXT_READ in contexts, f"tile B never codes with context {CONTEXT_READ:#x}")
-    check(CONTEXT_WRITTEN in contexts
+    check(CONTEXT_WRITTEN in contexts and CONTEXT_READ in contexts
           and contexts.index(CONTEXT_WRITTEN) < contexts.index(CONTEXT_READ),
           f"tile B does not write context {CONTEXT_WRITTEN:#x} before it reads {CONTEXT_READ:#x}")
 
@@ -195,8 +195,9 @@ def case_back_to_back(case_id, lane, rng):
     follower = mid_tile(rng)
     writer, reader = context_pair_tiles(rng)
     check_back_to_back(white_ending, follower, writer, reader)
-    return [packet("mid", pixels, 0, tile_number(case_id, lane, index))
-            for index, pixels in enumerate((white_ending, follower, writer, reader))]
+    kinds = ("white-ending", "mid", "context-pair", "context-pair")
+    return [packet(kind, pixels, 0, tile_number(case_id, lane, index))
+            for index, (kind, pixels) in enumerate(zip(kinds, (white_ending, follower, writer, reader)))]
 
 
 def case_malformed(case_id, lane, rng):
