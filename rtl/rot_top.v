@@ -1,7 +1,5 @@
 // Top level joining the four lanes, the buffer partition, the stream units and the register ring.
-module rot_top #(
-    parameter TILE_W = 128
-) (
+module rot_top (
     input  wire         core_clk,
     input  wire         core_rst_n,
     input  wire         ring_clk,
@@ -35,8 +33,6 @@ module rot_top #(
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [20:0]  scan_out
 );
-
-    genvar n;
 
     // CORE RESET
     // The engine leaves reset two cycles after the partitions, so no port takes a beat before the lanes and
@@ -98,50 +94,144 @@ module rot_top #(
     wire [7:0]   stat_free;
 
     // LANES
-    generate
-        for (n = 0; n < 4; n = n + 1) begin : g_lane
-            rot_lane #(
-                .TILE_W (TILE_W)
-            ) u_lane (
-                .clk         (core_clk),
-                .rst_n       (partition_rst_n[n]),
-                .scan_en     (scan_en),
-                .scan_in     (scan_in[4*n +: 4]),
-                .scan_out    (scan_out[4*n +: 4]),
-                .in_data     (in_data[64*n +: 64]),
-                .in_valid    (in_valid[n]),
-                .in_last     (in_last[n]),
-                .in_credit   (in_credit[n]),
-                .out_data    (out_data[64*n +: 64]),
-                .out_valid   (out_valid[n]),
-                .out_last    (out_last[n]),
-                .out_credit  (out_credit[n]),
-                .alloc_req   (alloc_req[n]),
-                .alloc_grant (alloc_grant[n]),
-                .alloc_bank  (alloc_bank[3*n +: 3]),
-                .free_valid  (free_valid[n]),
-                .free_bank   (free_bank[3*n +: 3]),
-                .bw_valid    (bw_valid[n]),
-                .bw_bank     (bw_bank[3*n +: 3]),
-                .bw_addr     (bw_addr[8*n +: 8]),
-                .bw_data     (bw_data[64*n +: 64]),
-                .br_valid    (br_valid[n]),
-                .br_bank     (br_bank[3*n +: 3]),
-                .br_addr     (br_addr[8*n +: 8]),
-                .br_rot      (br_rot[2*n +: 2]),
-                .bd_valid    (bd_valid[n]),
-                .bd_data     (bd_data[64*n +: 64]),
-                .cfg_invert  (cfg_invert[n]),
-                .stat_done   (stat_done[n]),
-                .stat_error  (stat_error[n])
-            );
-        end
-    endgenerate
+    rot_lane u_lane0 (
+        .clk         (core_clk),
+        .rst_n       (partition_rst_n[0]),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in[3:0]),
+        .scan_out    (scan_out[3:0]),
+        .in_data     (in_data[63:0]),
+        .in_valid    (in_valid[0]),
+        .in_last     (in_last[0]),
+        .in_credit   (in_credit[0]),
+        .out_data    (out_data[63:0]),
+        .out_valid   (out_valid[0]),
+        .out_last    (out_last[0]),
+        .out_credit  (out_credit[0]),
+        .alloc_req   (alloc_req[0]),
+        .alloc_grant (alloc_grant[0]),
+        .alloc_bank  (alloc_bank[2:0]),
+        .free_valid  (free_valid[0]),
+        .free_bank   (free_bank[2:0]),
+        .bw_valid    (bw_valid[0]),
+        .bw_bank     (bw_bank[2:0]),
+        .bw_addr     (bw_addr[7:0]),
+        .bw_data     (bw_data[63:0]),
+        .br_valid    (br_valid[0]),
+        .br_bank     (br_bank[2:0]),
+        .br_addr     (br_addr[7:0]),
+        .br_rot      (br_rot[1:0]),
+        .bd_valid    (bd_valid[0]),
+        .bd_data     (bd_data[63:0]),
+        .cfg_invert  (cfg_invert[0]),
+        .stat_done   (stat_done[0]),
+        .stat_error  (stat_error[0])
+    );
+
+    rot_lane u_lane1 (
+        .clk         (core_clk),
+        .rst_n       (partition_rst_n[1]),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in[7:4]),
+        .scan_out    (scan_out[7:4]),
+        .in_data     (in_data[127:64]),
+        .in_valid    (in_valid[1]),
+        .in_last     (in_last[1]),
+        .in_credit   (in_credit[1]),
+        .out_data    (out_data[127:64]),
+        .out_valid   (out_valid[1]),
+        .out_last    (out_last[1]),
+        .out_credit  (out_credit[1]),
+        .alloc_req   (alloc_req[1]),
+        .alloc_grant (alloc_grant[1]),
+        .alloc_bank  (alloc_bank[5:3]),
+        .free_valid  (free_valid[1]),
+        .free_bank   (free_bank[5:3]),
+        .bw_valid    (bw_valid[1]),
+        .bw_bank     (bw_bank[5:3]),
+        .bw_addr     (bw_addr[15:8]),
+        .bw_data     (bw_data[127:64]),
+        .br_valid    (br_valid[1]),
+        .br_bank     (br_bank[5:3]),
+        .br_addr     (br_addr[15:8]),
+        .br_rot      (br_rot[3:2]),
+        .bd_valid    (bd_valid[1]),
+        .bd_data     (bd_data[127:64]),
+        .cfg_invert  (cfg_invert[1]),
+        .stat_done   (stat_done[1]),
+        .stat_error  (stat_error[1])
+    );
+
+    rot_lane u_lane2 (
+        .clk         (core_clk),
+        .rst_n       (partition_rst_n[2]),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in[11:8]),
+        .scan_out    (scan_out[11:8]),
+        .in_data     (in_data[191:128]),
+        .in_valid    (in_valid[2]),
+        .in_last     (in_last[2]),
+        .in_credit   (in_credit[2]),
+        .out_data    (out_data[191:128]),
+        .out_valid   (out_valid[2]),
+        .out_last    (out_last[2]),
+        .out_credit  (out_credit[2]),
+        .alloc_req   (alloc_req[2]),
+        .alloc_grant (alloc_grant[2]),
+        .alloc_bank  (alloc_bank[8:6]),
+        .free_valid  (free_valid[2]),
+        .free_bank   (free_bank[8:6]),
+        .bw_valid    (bw_valid[2]),
+        .bw_bank     (bw_bank[8:6]),
+        .bw_addr     (bw_addr[23:16]),
+        .bw_data     (bw_data[191:128]),
+        .br_valid    (br_valid[2]),
+        .br_bank     (br_bank[8:6]),
+        .br_addr     (br_addr[23:16]),
+        .br_rot      (br_rot[5:4]),
+        .bd_valid    (bd_valid[2]),
+        .bd_data     (bd_data[191:128]),
+        .cfg_invert  (cfg_invert[2]),
+        .stat_done   (stat_done[2]),
+        .stat_error  (stat_error[2])
+    );
+
+    rot_lane u_lane3 (
+        .clk         (core_clk),
+        .rst_n       (partition_rst_n[3]),
+        .scan_en     (scan_en),
+        .scan_in     (scan_in[15:12]),
+        .scan_out    (scan_out[15:12]),
+        .in_data     (in_data[255:192]),
+        .in_valid    (in_valid[3]),
+        .in_last     (in_last[3]),
+        .in_credit   (in_credit[3]),
+        .out_data    (out_data[255:192]),
+        .out_valid   (out_valid[3]),
+        .out_last    (out_last[3]),
+        .out_credit  (out_credit[3]),
+        .alloc_req   (alloc_req[3]),
+        .alloc_grant (alloc_grant[3]),
+        .alloc_bank  (alloc_bank[11:9]),
+        .free_valid  (free_valid[3]),
+        .free_bank   (free_bank[11:9]),
+        .bw_valid    (bw_valid[3]),
+        .bw_bank     (bw_bank[11:9]),
+        .bw_addr     (bw_addr[31:24]),
+        .bw_data     (bw_data[255:192]),
+        .br_valid    (br_valid[3]),
+        .br_bank     (br_bank[11:9]),
+        .br_addr     (br_addr[31:24]),
+        .br_rot      (br_rot[7:6]),
+        .bd_valid    (bd_valid[3]),
+        .bd_data     (bd_data[255:192]),
+        .cfg_invert  (cfg_invert[3]),
+        .stat_done   (stat_done[3]),
+        .stat_error  (stat_error[3])
+    );
 
     // BUFFER PARTITION
-    rot_buffer #(
-        .TILE_W (TILE_W)
-    ) u_buffer (
+    rot_buffer u_buffer (
         .clk            (core_clk),
         .rst_n          (partition_rst_n[4]),
         .scan_en        (scan_en),
