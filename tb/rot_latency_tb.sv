@@ -10,7 +10,7 @@ module rot_latency_tb;
   real   period_ns;
   int    extra_bank;                      // bank whose return path gets extra stages, 8 for all
   int    extra_cycles;
-  int    errors;
+  int    errors = 0;
 
   // CLOCK AND PORTS
   logic        clk = 1'b0;

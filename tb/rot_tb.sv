@@ -43,15 +43,14 @@ module rot_tb;
 
   // RUN SETTINGS
   string       test_name;
-  int unsigned seed;
-  real         period_ns;
-  real         ring_period_ns;
-  real         core_sample_ns;
-  real         ring_sample_ns;
-  int          errors;
-  int          max_errors;
-  longint      watchdog_cycles;
-  time         run_start;
+  int unsigned seed = 0;
+  real         period_ns = 0.0;
+  real         ring_period_ns = 0.0;
+  real         core_sample_ns = 0.0;
+  real         ring_sample_ns = 0.0;
+  int          errors = 0;
+  int          max_errors = 0;
+  longint      watchdog_cycles = 0;
 
   // CLOCKS, RESETS AND PORTS
   logic        core_clk = 1'b0;
@@ -106,84 +105,84 @@ module rot_tb;
   // BENCH STATE
   event        core_step_done;
   event        ring_step_done;
-  longint      core_cycle;
-  longint      ring_cycle;
-  int unsigned random_state;
-  int unsigned junk_state;
+  longint      core_cycle = 0;
+  longint      ring_cycle = 0;
+  int unsigned random_state = 0;
+  int unsigned junk_state = 0;
 
   // core reset monitor
   logic        core_pin_prev = 1'b1;
-  int          core_fall_edges;
+  int          core_fall_edges = 0;
   int          core_rise_edges = -1;
-  bit          core_running;
-  longint      core_ready_cycle;
-  int          core_ready_edges;
-  int          core_resets;
+  bit          core_running = '0;
+  longint      core_ready_cycle = 0;
+  int          core_ready_edges = 0;
+  int          core_resets = 0;
 
   // input source
   beat_t       send_q [4][$];
-  bit          src_valid;
-  bit          src_probe;
-  logic [1:0]  src_lane;
-  beat_t       src_beat;
-  bit          burst_open;
-  int          burst_lane;
-  int          burst_count;
-  int          burst_limit;
-  bit          burst_past_last;    // the burst may go on into the next packet
-  int          source_policy;
-  int          rr_next;
-  int          packet_lane;
-  int          idle_percent;
-  bit          random_burst_length;
+  bit          src_valid = '0;
+  bit          src_probe = '0;
+  logic [1:0]  src_lane = '0;
+  beat_t       src_beat = '0;
+  bit          burst_open = '0;
+  int          burst_lane = 0;
+  int          burst_count = 0;
+  int          burst_limit = 0;
+  bit          burst_past_last = '0;    // the burst may go on into the next packet
+  int          source_policy = 0;
+  int          rr_next = 0;
+  int          packet_lane = 0;
+  int          idle_percent = 0;
+  bit          random_burst_length = '0;
   bit          probe_in_reset = 1'b1;
-  bit          first_beat_pending;
-  longint      beats_sent;
-  int          last_packet_beats [4];
+  bit          first_beat_pending = '0;
+  longint      beats_sent = 0;
+  int          last_packet_beats [4] = '{default: 0};
 
   // rule-breaking burst on lane 0
-  int          break_state;      // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
-  longint      break_after_cycle;
-  int          tready_low_cycles;
+  int          break_state = 0;      // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
+  longint      break_after_cycle = 0;
+  int          tready_low_cycles = 0;
   bit          rule_kept = 1'b1;
 
   // output sink
   beat_t       expect_q [4][$];
-  int          tiles_expected [4];
-  int          errors_expected [4];
-  int          out_packets [4];
-  int          out_beat_in_packet [4];
+  int          tiles_expected [4] = '{default: 0};
+  int          errors_expected [4] = '{default: 0};
+  int          out_packets [4] = '{default: 0};
+  int          out_beat_in_packet [4] = '{default: 0};
   longint      done_cycles [4][$];
-  int          sink_mode;
-  int          ready_percent;
-  longint      beats_received;
-  bit          m_valid_seen;
+  int          sink_mode = 0;
+  int          ready_percent = 0;
+  longint      beats_received = 0;
+  bit          m_valid_seen = '0;
 
   // values of the last cycle
-  bit          prev_s_valid;
-  bit          prev_s_probe;
-  logic        prev_s_tready;
-  logic        prev_m_valid;
-  logic        prev_m_ready;
-  logic [63:0] prev_m_data;
-  logic        prev_m_last;
-  logic [1:0]  prev_m_dest;
+  bit          prev_s_valid = '0;
+  bit          prev_s_probe = '0;
+  logic        prev_s_tready = '0;
+  logic        prev_m_valid = '0;
+  logic        prev_m_ready = '0;
+  logic [63:0] prev_m_data = '0;
+  logic        prev_m_last = '0;
+  logic [1:0]  prev_m_dest = '0;
 
   // ring master
   ring_tx_t      ring_tx_q [$];
   ring_forward_t ring_forward_q [$];
   logic        ring_pin_prev = 1'b1;
-  int          ring_fall_edges;
-  longint      ring_release_cycle;
-  bit          ring_out_live;
-  bit          reply_pending;
-  bit          reply_optional;
-  logic [7:0]  reply_address;
-  longint      reply_sent_cycle;
-  bit          reply_done;
-  logic [31:0] reply_word;
-  int          reply_latency;
-  int          ring_accesses;
+  int          ring_fall_edges = 0;
+  longint      ring_release_cycle = 0;
+  bit          ring_out_live = '0;
+  bit          reply_pending = '0;
+  bit          reply_optional = '0;
+  logic [7:0]  reply_address = '0;
+  longint      reply_sent_cycle = 0;
+  bit          reply_done = '0;
+  logic [31:0] reply_word = '0;
+  int          reply_latency = 0;
+  int          ring_accesses = 0;
 
   // RANDOM NUMBERS
   function automatic int unsigned next_random();
