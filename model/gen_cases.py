@@ -178,7 +178,12 @@ def case_workload(case_id, lane, rng):
         order.reverse()
     packets_out = []
     for index, kind in enumerate(order):
-        pixels = {"blank": blank_tile, "mid": lambda: mid_tile(rng), "noise": lambda: noise_tile(rng)}[kind]()
+        if kind == "blank":
+            pixels = blank_tile()
+        elif kind == "mid":
+            pixels = mid_tile(rng)
+        else:
+            pixels = noise_tile(rng)
         packets_out.append(packet(kind, pixels, (index + lane) % 4, tile_number(case_id, lane, index)))
     return packets_out
 
@@ -200,16 +205,22 @@ def case_back_to_back(case_id, lane, rng):
             for index, (kind, pixels) in enumerate(zip(kinds, (white_ending, follower, writer, reader)))]
 
 
+def short_beats(lane, beats):
+    return (0, 1, beats // 2, beats - 1)[lane]
+
+
 def case_malformed(case_id, lane, rng):
-    short_beats = [lambda beats: 0, lambda beats: 1, lambda beats: beats // 2, lambda beats: beats - 1][lane]
-    extra_beats = [1, 2, 3, 5][lane]
-    bad_kind = ["tag", "reserved", "zero", "over"][lane]
+    extra_beats = (1, 2, 3, 5)[lane]
+    bad_kind = ("tag", "reserved", "zero", "over")[lane]
 
     short_pixels = mid_tile(rng)
     short_code_beats = packets.beat_count(len(tile.encode_tile(short_pixels)))
-    number = lambda index: tile_number(case_id, lane, index)
+
+    def number(index):
+        return tile_number(case_id, lane, index)
+
     return [
-        packet("mid", short_pixels, lane, number(0), short=short_beats(short_code_beats)),
+        packet("mid", short_pixels, lane, number(0), short=short_beats(lane, short_code_beats)),
         packet("mid", mid_tile(rng), (lane + 1) % 4, number(1), fill=0x5A),
         packet("mid", mid_tile(rng), (lane + 2) % 4, number(2), long=extra_beats),
         packet("mid", mid_tile(rng), (lane + 3) % 4, number(3), fill=0x5A),

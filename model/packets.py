@@ -14,7 +14,7 @@ END_MARKER = "F0000000000000000"
 
 # A beat is a pair (tlast, tdata).
 
-# Headers and trailer
+# HEADERS AND TRAILER
 
 def input_header(count, rotation, tile_number, tag=INPUT_TAG, reserved=0):
     return (tag << 56 | (count & 0xFFFF) << 32 | (rotation & 3) << 16 | (tile_number & 0xFFFF)
@@ -45,7 +45,7 @@ def header_is_bad(word):
             or fields["count"] == 0 or fields["count"] > MAX_COUNT)
 
 
-# Data beats, first byte in the lowest byte lane
+# DATA BEATS, FIRST BYTE IN THE LOWEST BYTE LANE
 
 def data_words(code, fill=0):
     words = []
@@ -64,7 +64,7 @@ def beat_count(count):
     return (count + 7) // 8
 
 
-# Input packets
+# INPUT PACKETS
 
 # Malformed packets:
 #   short = m sends only the first m data beats with TLAST on the last of them (m = 0 puts TLAST
@@ -102,7 +102,7 @@ def input_packet(code, tile_number, rotation, short=None, long=0, bad_header=Non
     return beats
 
 
-# Output packets
+# OUTPUT PACKETS
 
 def output_packet(code, tile_number, rotation, status=0):
     beats = [(0, output_header(rotation, tile_number))]
@@ -117,7 +117,7 @@ def bad_header_output(header):
             (1, trailer(0, STATUS_BAD_HEADER, fields["tile"]))]
 
 
-# Lane model
+# LANE MODEL
 
 def _read_packet(beats, position):
     start = position
@@ -163,7 +163,7 @@ def run_lane(beats, invert=0, width=tile.TILE_W):
     return out
 
 
-# Vector files
+# VECTOR FILES
 
 def hex_lines(beats):
     return [f"{tlast & 1:01X}{data:016X}" for tlast, data in beats] + [END_MARKER]

@@ -17,7 +17,7 @@ def set_pixel(pixels, y, x, value=1, width=TILE_W):
     pixels[y * width + x] = value
 
 
-# Context formation
+# CONTEXT FORMATION
 
 # Template offsets (dy, dx) in context bit order, bit 0 first
 TEMPLATE = (
@@ -81,7 +81,7 @@ def tile_contexts(pixels, width=TILE_W):
     return contexts
 
 
-# Tile coding
+# TILE CODING
 
 def encode_states(pixels, width=TILE_W):
     padded = _pad(pixels, width)
@@ -115,7 +115,7 @@ def decode_tile(source, width=TILE_W):
     return pixels
 
 
-# Rotation, clockwise by code r
+# ROTATION, CLOCKWISE BY CODE R
 
 def rotate(pixels, rotation, width=TILE_W):
     last = width - 1
@@ -140,7 +140,7 @@ def invert(pixels):
     return [1 - pixel for pixel in pixels]
 
 
-# Bank image, one 8 x 8 block a word
+# BANK IMAGE, ONE 8 X 8 BLOCK A WORD
 
 def bank_image(pixels, width=TILE_W):
     blocks = width // 8
