@@ -33,6 +33,9 @@ module rot_tb;
   localparam logic [1:0] STATUS_IN_RESET = 2'b01;
   localparam logic [1:0] STATUS_NO_REG   = 2'b10;
 
+  // shortest core reset allowed, used wherever the bench releases a core reset on time
+  localparam int MIN_CORE_RESET = 16;
+
   // source policies and sink modes
   localparam int POLICY_ROUND_ROBIN = 0;
   localparam int POLICY_PACKET      = 1;
@@ -286,9 +289,13 @@ module rot_tb;
   endtask
 
   // Bad header (tag 0xC0), answered by a header and a trailer with status bit 0.
+  function automatic beat_t bad_header(input logic [1:0] rotation, input logic [15:0] tile);
+    return {1'b1, 8'hC0, 8'h00, 16'd8, 14'd0, rotation, tile};
+  endfunction
+
   task automatic queue_bad_header(input int lane, input logic [1:0] rotation, input logic [15:0] tile);
     beat_t beats [$];
-    send_q[lane].push_back({1'b1, 8'hC0, 8'h00, 16'd8, 14'd0, rotation, tile});
+    send_q[lane].push_back(bad_header(rotation, tile));
     beats.push_back({1'b0, 8'hC2, 38'd0, rotation, tile});
     beats.push_back({1'b1, 8'hC3, 8'h00, 16'd0, 8'h00, 8'h01, tile});
     expect_beats(lane, beats);
@@ -860,8 +867,10 @@ module rot_tb;
   task automatic test_core_reset();
     longint limit;
     sink_mode = READY_LOW;
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
+      send_q[lane].push_back(bad_header(2'(lane), 16'(16'h0D00 + lane)));
       queue_case_input("reset", lane, 0, 3);
+    end
     limit = core_cycle + 100000;
     while (!m_valid_seen && core_cycle < limit)
       @(core_step_done);
@@ -872,11 +881,15 @@ module rot_tb;
       fail("bench: the input of lane 0 was complete before the core reset");
     $display("core reset with %0d, %0d, %0d and %0d input beats unsent", send_q[0].size(), send_q[1].size(),
              send_q[2].size(), send_q[3].size());
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(REG_TILES0 + 8'(lane), 16'h0001, $sformatf("TILES%0d with m_axis_tready held low", lane));
+      ring_read(REG_ERRORS0 + 8'(lane), 16'h0001, $sformatf("ERRORS%0d with m_axis_tready held low", lane));
+    end
 
     core_reset_assert();
     for (int lane = 0; lane < 4; lane++)
       queue_case("reset", lane, 1, 1);
-    wait_core(24);
+    wait_core(MIN_CORE_RESET - 1);
     core_reset_release();
     wait_core_ready();
     sink_mode = READY_RANDOM;
@@ -965,7 +978,7 @@ module rot_tb;
         $display("%s: answered before the reset with %04h", what, value);
       wait_core(16);
     end else begin
-      wait_core(24);
+      wait_core(MIN_CORE_RESET - 1);
     end
     if (which != 3)
       queue_bad_header(1 + k % 3, 2'(which), 16'(16'hA000 + 16 * which + k));
