@@ -2,4 +2,24 @@ SHELL := /bin/bash
 LEVELS := rot_lane rot_buffer rot_top
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/flow.mk
+
+# TESTS
+# The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
+# bank latency bench, the lane's flow through placement with its checks, equivalence of that netlist, early
+# sign-off of every level, and the mutants of the top-level bench.
+test: test-model test-function test-latency layout-ci equiv-rot_lane early test-mutants
+
+test-model:
+	python3 -m unittest discover -s model
+
+test-function: $(foreach level,$(LEVELS),function-$(level))
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_function/$*
+
+test-mutants:
+	signoff run signoff/rot_top.toml --only mutants --out build/signoff_mutants
+
+.PHONY: test test-model test-function test-mutants
