@@ -866,11 +866,15 @@ module rot_tb;
   // Core reset while the encoders are stalled behind a full output FIFO, then the next tile of each lane.
   task automatic test_core_reset();
     longint limit;
-    sink_mode = READY_LOW;
     for (int lane = 0; lane < 4; lane++) begin
-      send_q[lane].push_back(bad_header(2'(lane), 16'(16'h0D00 + lane)));
+      queue_bad_header(lane, 2'(lane), 16'(16'h0D00 + lane));
       queue_case_input("reset", lane, 0, 3);
     end
+    while (expect_q[0].size() + expect_q[1].size() + expect_q[2].size() + expect_q[3].size() != 0)
+      @(core_step_done);
+    sink_mode = READY_LOW;
+    wait_core(4);
+    m_valid_seen = 1'b0;
     limit = core_cycle + 100000;
     while (!m_valid_seen && core_cycle < limit)
       @(core_step_done);
