@@ -132,7 +132,7 @@ module rot_tb;
   int          burst_lane = 0;
   int          burst_count = 0;
   int          burst_limit = 0;
-  bit          burst_past_last = '0;    // the burst may go on into the next packet
+  bit          burst_past_last = '0;  // the burst may go on into the next packet
   int          source_policy = 0;
   int          rr_next = 0;
   int          packet_lane = 0;
@@ -144,7 +144,7 @@ module rot_tb;
   int          last_packet_beats [4] = '{default: 0};
 
   // rule-breaking burst on lane 0
-  int          break_state = 0;      // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
+  int          break_state = 0;  // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
   longint      break_after_cycle = 0;
   int          tready_low_cycles = 0;
   bit          rule_kept = 1'b1;
