@@ -86,3 +86,5 @@ cells:
 	done
 
 .PHONY: cells
+
+include tools/equiv.mk
