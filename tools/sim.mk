@@ -11,7 +11,7 @@ build/tb/rot_latency_tb/Vrot_latency_tb: $(wildcard rtl/*.v) $(SIM_MODELS) tb/ro
 # The bank latency bench passes as built, and fails when one bank's return path has an extra register.
 test-latency: build/tb/rot_latency_tb/Vrot_latency_tb
 	build/tb/rot_latency_tb/Vrot_latency_tb | tee build/tb/rot_latency.log | grep -E "latency|BENCH"
-	tail -n 1 build/tb/rot_latency.log | grep -qx "BENCH PASS"
+	grep -qx "BENCH PASS" build/tb/rot_latency.log && ! grep -q "BENCH FAIL" build/tb/rot_latency.log
 	! build/tb/rot_latency_tb/Vrot_latency_tb +extra_bank=5 > build/tb/rot_latency_fault.log 2>&1
 	grep -q "BENCH FAIL" build/tb/rot_latency_fault.log
 
