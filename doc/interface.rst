@@ -22,7 +22,11 @@ Pixels, rotation and bank layout
 
 Tiles are coded as generic regions with template 2 (GBTEMPLATE = 2, adaptive pixel at its nominal place
 (x+2, y-1), TPGDON = 0) and the MQ coder, after ITU-T T.88, section 6.2.5 and Annex E. All 1,024 contexts start
-at index 0 and MPS 0 at the start of every tile. Pixels outside the tile read as 0. Every pixel is one decision,
+at index 0 and MPS 0 at the start of every tile. Pixels outside the tile read as 0. The context number CX is
+formed with bit 0 the pixel just decided (x-1, y), bit 1 (x-2, y), bits 2 to 5 the pixels (x+1, y-1), (x, y-1),
+(x-1, y-1) and (x-2, y-1), bit 6 the adaptive pixel (x+2, y-1), and bits 7 to 9 the pixels (x+1, y-2), (x, y-2)
+and (x-1, y-2). Since every context starts in the same state, this numbering does not change the coded data; it
+names the contexts in the tests and places eight neighbours in one SRAM word. Every pixel is one decision,
 in raster order. The coded data of a tile is the encoder's output including the 0xFF 0xAC end marker.
 
 The rotation code r turns the tile clockwise. With W = ``TILE_W``:
@@ -184,9 +188,10 @@ bits     field        meaning
 - If the rule is broken, a request for this node that arrives while the node is still serving one is dropped
   without a reply. A word to be forwarded always leaves one cycle after it arrived, and a reply that is ready in
   the same cycle waits in the node until a cycle without a forwarded word.
-- A ring-domain register is answered within three ring cycles. A core-domain register is answered when the core
-  acknowledges, which takes about four ring cycles. If no acknowledge arrives within 16 ring cycles, the reply has
-  status 01 and data 0.
+- A ring-domain register is answered three ring cycles after its request entered ``ring_in``. A core-domain
+  register is answered when the core acknowledges, seven ring cycles after the request with the core running. If no
+  acknowledge arrives within 16 ring cycles of the node raising its request, the reply has status 01 and data 0,
+  and leaves 18 ring cycles after the request entered.
 
 Registers
 ~~~~~~~~~

@@ -90,6 +90,51 @@ Units
 The tile width ``TILE_W`` is a parameter of every level (96 to 128 in steps of 8, 128 by default). It sets the strip
 buffers, the number of bank words used, (``TILE_W``/8)^2, and the cycles per tile.
 
+Unit pipelines
+--------------
+
+The lane's units, at ``TILE_W`` = 128:
+
+- ``rot_lane_ctrl`` takes beats into an 8-entry receive buffer, one clock gate an entry, and checks a header as it is
+  written. It accepts a header only when the decoder is idle and its tile queue has room, and samples ``cfg_invert``
+  then. A bad header's packet is discarded up to TLAST and its descriptor queued at once. A good header requests a
+  bank and starts the decoder when the grant arrives. A finished tile's descriptor (tile number, rotation, status,
+  bank, invert) enters a 4-entry queue, and the encoder side is started when both its busy outputs are low. The
+  bank is released on the encoder strip's ``reads_done``.
+- ``rot_mq_decoder`` registers in cycle A everything that cycle B needs and that does not depend on the decision:
+  C with one and with two code units inserted, as BYTEIN would add them, the shift that remains after the leading
+  zeros of Qe, and both CT outcomes. Cycle B then forms A - Qe, compares, decides, writes the state byte and picks
+  one of three registered outcomes. Bytes are turned into 8-bit units (7-bit after 0xFF, or the marker unit for ever)
+  one a cycle from the receive buffer into a 4-entry ring, so byte supply never stalls the two-cycle rate in steady
+  state. INITDEC runs as a shift by 15 on the same datapath.
+- ``rot_dec_strip`` is one delay line of 7W+8 pixels (904 flops) under seven clock gates, shifted once a decision.
+  The next context's word is formed from fixed taps two pixels ahead, with the rows above the tile and the columns
+  outside it masked, and a finished block is taken from 64 fixed taps and written straight to the bank port. A band's
+  blocks are written during its last row, so the next band never waits.
+- ``rot_enc_strip`` holds the next band in W/8 block registers, one clock gate each, and the three working rows of the
+  current band. Band n+1 is fetched as soon as band n's last row enters the working rows, about 24 cycles against the
+  256 that row takes. Pixels and their contexts are formed from byte windows of the working rows with 16:1 byte and
+  8:1 bit selects, so no 128-wide multiplexer is needed.
+- ``rot_mq_encoder`` reads the next context one cycle ahead of its select cycle and merges that cycle's own write,
+  looks up Qe in cycle A, and in cycle B forms A - Qe and C + Qe with prefix adders and renormalizes. Each decision
+  pushes carry, shift count and C into a 4-entry queue, and a separate byte-out engine does one shift and BYTEOUT
+  step a cycle on C, B and CT, so carry propagation and bit stuffing stay out of the loop. The packer fills 64-bit
+  beats little-endian.
+
+The buffer's read pipeline follows the bank access table below exactly. The bank input register takes only the
+owning lane's access and lets a write win over a read. The pool answers a request three cycles after ``alloc_req``
+with the lowest free bank, one grant a cycle, round-robin among lanes. At ``TILE_W`` = 128 the block permutation
+reduces to wiring.
+
+At the top, the dispatcher has a registered skid buffer behind ``s_axis_tready`` and a 12-entry FIFO a lane. When a
+source looks at ``s_axis_lane_ready[n]``, up to three beats of the previous burst are still in the skid buffer and
+the FIFO, so 11 entries are the least that let bursts to one lane follow each other without a gap, and the twelfth
+is spare for a layout stage. Lanes 1 and 3, whose input crosses the die, have one pipeline stage each way,
+credit return included. The merger has an 8-entry FIFO a lane, one stage each way for lanes 0 and 2, and merges
+beat by beat in round-robin order into a registered skid buffer. The ring node reaches the core-domain registers
+(``rot_core_regs``) through a four-phase request and acknowledge, with ``rot_sync`` on both signals and the data
+held on the ring side.
+
 Coder loop
 ----------
 
