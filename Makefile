@@ -4,6 +4,7 @@ LEVELS := rot_lane rot_buffer rot_top
 include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
+-include flow/backend.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
