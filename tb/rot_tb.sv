@@ -36,6 +36,11 @@ module rot_tb;
   // shortest core reset allowed, used wherever the bench releases a core reset on time
   localparam int MIN_CORE_RESET = 16;
 
+  // The beats past a long packet's byte count are held this long after the lane's previous output header.
+  // That is longer than the 32,768 decision cycles of the packet's own tile, so the decoder has made its last
+  // decision and still waits for TLAST when they arrive.
+  localparam longint TAIL_HOLD_CYCLES = 34000;
+
   // source policies and sink modes
   localparam int POLICY_ROUND_ROBIN = 0;
   localparam int POLICY_PACKET      = 1;
@@ -142,6 +147,12 @@ module rot_tb;
   bit          first_beat_pending = '0;
   longint      beats_sent = 0;
   int          last_packet_beats [4] = '{default: 0};
+
+  // held tail of a long packet
+  longint      lane_beats_sent [4] = '{default: 0};
+  longint      hold_beat [4] = '{default: -1};  // lane beat at which the source pauses, -1 for none
+  int          hold_packet [4] = '{default: 0};
+  longint      hold_until [4] = '{default: 0};  // 0 until the previous output header has been seen
 
   // rule-breaking burst on lane 0
   int          break_state = 0;  // 0 off, 1 armed, 2 sending, 3 sent, 4 recovered
@@ -308,10 +319,53 @@ module rot_tb;
       tiles_expected[lane] = 0;
       errors_expected[lane] = 0;
       out_beat_in_packet[lane] = 0;
+      hold_beat[lane] = -1;
+      hold_until[lane] = 0;
     end
     burst_open = 1'b0;
     first_beat_pending = 1'b0;
   endtask
+
+  // Finds the lane's first queued long packet and holds the beats past its byte count.
+  task automatic hold_long_tail(input int lane);
+    int          start;
+    int          packet;
+    int          packets_queued;
+    logic [63:0] header;
+    int          data_beats;
+
+    packets_queued = 0;
+    for (int i = 0; i < send_q[lane].size(); i++)
+      if (send_q[lane][i][64])
+        packets_queued++;
+
+    start = 0;
+    packet = 0;
+    for (int i = 0; i < send_q[lane].size(); i++) begin
+      if (!send_q[lane][i][64])
+        continue;
+      header = send_q[lane][start][63:0];
+      data_beats = (int'(header[43:32]) + 7) / 8;
+      if (header[63:56] == 8'hC1 && header[55:44] == 12'd0 && header[43:32] != 12'd0 && header[31:18] == 14'd0
+          && i - start > data_beats) begin
+        hold_beat[lane] = lane_beats_sent[lane] + start + 1 + data_beats;
+        hold_packet[lane] = tiles_expected[lane] - packets_queued + packet;
+        hold_until[lane] = hold_packet[lane] == out_packets[lane] ? core_cycle + TAIL_HOLD_CYCLES : 0;
+        return;
+      end
+      start = i + 1;
+      packet++;
+    end
+    fail($sformatf("bench: no long packet queued on lane %0d", lane));
+  endtask
+
+  function automatic bit tail_held(input int lane);
+    return hold_beat[lane] == lane_beats_sent[lane] && (hold_until[lane] == 0 || core_cycle < hold_until[lane]);
+  endfunction
+
+  function automatic bit lane_can_start(input int lane, input logic [3:0] lane_ready);
+    return send_q[lane].size() != 0 && lane_ready[lane] && !tail_held(lane);
+  endfunction
 
   function automatic bit traffic_pending();
     for (int lane = 0; lane < 4; lane++)
@@ -329,6 +383,12 @@ module rot_tb;
     end
     beat = send_q[src_lane].pop_front();
     beats_sent++;
+    if (hold_beat[src_lane] == lane_beats_sent[src_lane]) begin
+      $display("lane %0d: beats past the byte count of packet %0d sent in cycle %0d", src_lane, hold_packet[src_lane],
+               core_cycle);
+      hold_beat[src_lane] = -1;
+    end
+    lane_beats_sent[src_lane]++;
     if (first_beat_pending) begin
       first_beat_pending = 1'b0;
       if (idle_percent == 0 && core_cycle != core_ready_cycle + 1)
@@ -363,6 +423,8 @@ module rot_tb;
       return;
     end
     want = expect_q[lane].pop_front();
+    if (out_beat_in_packet[lane] == 0 && hold_beat[lane] >= 0 && out_packets[lane] + 1 == hold_packet[lane])
+      hold_until[lane] = core_cycle + TAIL_HOLD_CYCLES;
     if (got !== want)
       fail($sformatf("lane %0d packet %0d beat %0d: expected %s, got %s", lane, out_packets[lane],
                      out_beat_in_packet[lane], beat_text(want), beat_text(got)));
@@ -377,7 +439,8 @@ module rot_tb;
   task automatic source_choose(input logic [3:0] lane_ready);
     int lane;
     src_valid = 1'b0;
-    if (burst_open && send_q[burst_lane].size() != 0 && (burst_count < burst_limit || break_state == 2)) begin
+    if (burst_open && send_q[burst_lane].size() != 0 && !tail_held(burst_lane)
+        && (burst_count < burst_limit || break_state == 2)) begin
       src_valid = 1'b1;
       src_lane = 2'(burst_lane);
       src_beat = send_q[burst_lane][0];
@@ -408,23 +471,23 @@ module rot_tb;
       POLICY_PACKET: begin
         for (int i = 0; i < 4 && send_q[packet_lane].size() == 0; i++)
           packet_lane = (packet_lane + 1) % 4;
-        if (send_q[packet_lane].size() != 0 && lane_ready[packet_lane])
+        if (lane_can_start(packet_lane, lane_ready))
           lane = packet_lane;
         else
           for (int i = 0; i < 4 && lane < 0; i++)
-            if (send_q[(rr_next + i) % 4].size() != 0 && lane_ready[(rr_next + i) % 4])
+            if (lane_can_start((rr_next + i) % 4, lane_ready))
               lane = (rr_next + i) % 4;
       end
       POLICY_RANDOM: begin
         int start;
         start = random_below(4);
         for (int i = 0; i < 4 && lane < 0; i++)
-          if (send_q[(start + i) % 4].size() != 0 && lane_ready[(start + i) % 4])
+          if (lane_can_start((start + i) % 4, lane_ready))
             lane = (start + i) % 4;
       end
       default: begin
         for (int i = 0; i < 4 && lane < 0; i++)
-          if (send_q[(rr_next + i) % 4].size() != 0 && lane_ready[(rr_next + i) % 4])
+          if (lane_can_start((rr_next + i) % 4, lane_ready))
             lane = (rr_next + i) % 4;
       end
     endcase
@@ -1183,8 +1246,10 @@ module rot_tb;
   task automatic test_malformed();
     sink_mode = READY_RANDOM;
     ready_percent = 75;
-    for (int lane = 0; lane < 4; lane++)
+    for (int lane = 0; lane < 4; lane++) begin
       queue_case("malformed", lane, 0, -1);
+      hold_long_tail(lane);
+    end
     finish_run();
   endtask
 
