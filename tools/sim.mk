@@ -16,3 +16,24 @@ test-latency: build/tb/rot_latency_tb/Vrot_latency_tb
 	grep -q "BENCH FAIL" build/tb/rot_latency_fault.log
 
 .PHONY: test-latency
+
+# The top-level bench with the design's assertions enabled (context state against its shadow, one grant a
+# request), every run of design.json, each of which must end in BENCH PASS.
+build/tb/rot_tb/Vrot_tb: $(wildcard rtl/*.v) $(SIM_MODELS) tb/rot_tb.sv
+	@mkdir -p build/tb
+	$(SIM_VERILATE) --binary --timing --assert -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module rot_tb \
+		-Mdir build/tb/rot_tb $(wildcard rtl/*.v) $(SIM_MODELS) tb/rot_tb.sv \
+		> build/tb/rot_tb.build.log 2>&1 || { tail -20 build/tb/rot_tb.build.log; exit 1; }
+
+test-assertions: build/tb/rot_tb/Vrot_tb
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+		log=build/tb/assert.$$(echo $$plusargs | tr -c 'a-z0-9=\n' '_').log; \
+		build/tb/rot_tb/Vrot_tb $$plusargs +period_ns=1.176 > $$log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL\|Assertion failed" $$log; then \
+			echo "FAIL $$plusargs (exit $$status, $$log)"; tail -5 $$log; exit 1; \
+		fi; \
+		echo "PASS $$plusargs"; \
+	done
+
+.PHONY: test-assertions
