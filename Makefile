@@ -8,9 +8,9 @@ include tools/sim.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
-# bank latency bench, the lane's flow through placement with its checks, equivalence of that netlist, early
-# sign-off of every level, and the mutants of the top-level bench.
-test: test-model test-function test-latency layout-ci equiv-rot_lane early test-mutants
+# bench with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
+# equivalence of that netlist, early sign-off of every level, and the mutants of the top-level bench.
+test: test-model test-function test-assertions test-latency layout-ci equiv-rot_lane early test-mutants
 
 test-model:
 	python3 -m unittest discover -s model
