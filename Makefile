@@ -10,7 +10,7 @@ include tools/sim.mk
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
 # bench with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
 # equivalence of that netlist, early sign-off of every level, and the mutants of the top-level bench.
-test: test-model test-function test-assertions test-latency layout-ci equiv-rot_lane early test-mutants
+test: test-model check-overrides test-function test-assertions test-latency layout-ci equiv-rot_lane early test-mutants
 
 test-model:
 	python3 -m unittest discover -s model
@@ -20,7 +20,11 @@ test-function: $(foreach level,$(LEVELS),function-$(level))
 function-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_function/$*
 
+# Stands in for the design check's parameter item, which reads a module's own header as an override.
+check-overrides:
+	scripts/check_overrides.sh .
+
 test-mutants:
 	signoff run signoff/rot_top.toml --only mutants --out build/signoff_mutants
 
-.PHONY: test test-model test-function test-mutants
+.PHONY: test test-model test-function test-mutants check-overrides
