@@ -28,7 +28,23 @@ build/%/final.gds: build/%/final.def flow/finish.py
 		-rd out_file=$@ 2>&1 | tee build/$*/finish.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PRECIOUS: build/%/cts.odb build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds
+.PRECIOUS: build/%/cts.odb build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds \
+	$(foreach level,$(BACKEND_LEVELS),$(call FINAL_VIEWS,$(level)))
+
+# TIMING VIEWS
+# Each partition's timing view at each corner, from the routed database and its extracted wires, every view in a
+# session of its own.
+FINAL_VIEW_CORNERS := ss tt ff
+FINAL_VIEWS = $(foreach corner,$(FINAL_VIEW_CORNERS),build/$(1)/final_views/$(1)_$(corner).lib)
+
+define final_view_rules
+build/$(1)/final_views/$(1)_%.lib: build/$(1)/final.odb build/$(1)/final.spef flow/final_views.tcl flow/backend.tcl \
+		flow/common.tcl flow/$(1).tcl constraints/$(1)/views.sdc constraints/$(1)/ports.sdc \
+		constraints/partition_clock.sdc
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_VIEW=$$* $$(call PNR_STAGE,build/$(1)/final_views_$$*) \
+		flow/final_views.tcl
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call final_view_rules,$(level))))
 
 # TARGETS
 # The sign-off command runs whole on one level at a time. Its timing and electrical checks alone take a few
@@ -41,10 +57,12 @@ $(addprefix route-,$(BACKEND_LEVELS)): route-%: build/%/final.def
 
 $(addprefix gds-,$(BACKEND_LEVELS)): gds-%: build/%/final.gds ;
 
+final-views: $(foreach level,$(BACKEND_LEVELS),$(call FINAL_VIEWS,$(level)))
+
 $(addprefix signoff-,$(BACKEND_LEVELS)): signoff-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml --out build/signoff_$*
 
 $(addprefix slack-,$(BACKEND_LEVELS)): slack-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml --only slack,electrical --out build/signoff_slack_$*
 
-.PHONY: $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(BACKEND_LEVELS)))
+.PHONY: final-views $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(BACKEND_LEVELS)))
