@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(FLOW_STAGE)
+set view $::env(FLOW_VIEW)
+set view_dir [file join $build_dir views]
+file mkdir $view_dir
+
+if {$view eq "lef"} {
+    # ABSTRACT
+    # Every routing layer up to the level's top layer is closed over the whole outline, also one that this
+    # stage doesn't use yet, so that the parent routes over the partition only above that layer.
+    read_db [file join $build_dir $stage.odb]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+            odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+        }
+    }
+    write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+} else {
+    # TIMING VIEW
+    # One corner a session, since with several corners loaded the fast view takes the slow clock-to-output.
+    # The cells' Liberty of the corner, and the macros' only view, at every corner.
+    set corner [dict get {ss SS tt TT ff FF} $view]
+    set corner_libs {}
+    foreach flavour {R L SL} {
+        foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend corner_libs {*}[glob [file join $platform_dir lib NLDM \
+                asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]]
+        }
+    }
+    source [file join $platform_dir liberty_suppressions.tcl]
+    foreach lib [concat $corner_libs $macro_libs] {
+        read_liberty $lib
+    }
+    read_db [file join $build_dir $stage.odb]
+    read_sdc [file join $root_dir constraints $level views.sdc]
+    source [file join $platform_dir setRC.tcl]
+    estimate_parasitics -placement
+    write_timing_model -library_name ${level}_$view -cell_name $level [file join $view_dir ${level}_$view.lib]
+}
