@@ -1,0 +1,103 @@
+# SOURCES
+# The partitions enter as their abstracts and slow timing views.
+set sdc_file [file join $root_dir constraints rot_top flow.sdc]
+set partition_masters {rot_lane rot_buffer}
+set macro_lefs {}
+set macro_libs {}
+foreach partition $partition_masters {
+    lappend macro_lefs [file join $root_dir build $partition views $partition.lef]
+    lappend macro_libs [file join $root_dir build $partition views ${partition}_ss.lib]
+}
+set top_layer M7
+
+# FLOORPLAN
+# The width is two lanes side by side with one lane channel between them, and the height half of it. The
+# height that the two lane rows and the buffer leave over is shared by the two row channels above and below the
+# buffer. Both kinds of channel stay at or under the channel limit.
+set aspect_ratio 2.0
+set channel_limit 8.0
+set row_channel_min 3.0
+set macro_halo {1.0 1.0}
+set row_min_width 14.0
+
+# Allowances for what later stages add: a hold buffer on every partition input and the clock tree.
+set hold_buffers_per_input 1
+set tree_sinks_per_buffer 10
+set tree_buffer_master BUFx4_ASAP7_75t_R
+
+# Lanes by instance pattern, orientation and corner. The lower pair mirrors the upper pair, and each lane's
+# buffer port ends up at the inner end of its buffer-facing edge.
+set lane_placements {
+    {*lane*0* R0   north west}
+    {*lane*1* MY   north east}
+    {*lane*2* MX   south west}
+    {*lane*3* R180 south east}
+}
+
+# Unit regions as name, instance pattern, patterns left out, and the part of the middle row they take. The dispatcher fills the west end of the middle row and
+# the merger the east end. The ring node takes the corner of the west end where the channel under the buffer
+# meets it, since its wires arrive along that channel from the south edge. The registers that carry a stream
+# across the die (g_far) stay free, so that the placer puts them midway.
+set ring_node_size {16.0 12.0}
+set region_edge_margin 5.0
+set unit_regions {
+    {dispatch  {u_dispatch.*}  {*g_far*} west}
+    {merge     {u_merge.*}     {*g_far*} east}
+    {ring_node {u_ring_node.*} {}        ring}
+}
+
+# PINS
+# Groups as edge, layer, centre along the edge, pin pitch and ports (a bus by its name, or single bits). The
+# ring, clock and reset pins go up the channel between lanes 2 and 3 on M5. That channel is just under 8 um
+# wide, so they take every second track (0.096 um) to fit 70 pins into 6.7 um. Scan pins sit on M7 under the middle of the lower lanes, where the
+# lanes' own scan pins are straight above, and under the lane channel for the buffer's and the top's chains.
+proc scan_bits {chains} {
+    set bits {}
+    foreach direction {scan_in scan_out} {
+        foreach chain $chains {
+            lappend bits "$direction\[$chain\]"
+        }
+    }
+    return $bits
+}
+set pin_groups [list \
+    [list west M4 {$die_height / 2} 0.192 {s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tdest s_axis_tready \
+        s_axis_lane_ready}] \
+    [list east M4 {$die_height / 2} 0.192 {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tready}] \
+    [list south M5 {$die_width / 2} 0.096 {ring_in_valid ring_in_data ring_clk ring_rst_n core_clk core_rst_n \
+        ring_out_valid ring_out_data}] \
+    [list south M7 {$lane_width / 2} 0.192 [scan_bits {0 1 2 3 8 9 10 11}]] \
+    [list south M7 {$die_width - $lane_width / 2} 0.192 [scan_bits {4 5 6 7 12 13 14 15}]] \
+    [list south M7 {$die_width / 2} 0.192 [concat scan_en [scan_bits {16 17 18 19 20}]]]]
+
+# POWER
+# Straps as layer, width, spacing, pitch and offset. The core grid's M7 straps cross everything and join the
+# buffer's M6 supply pins, and its rails through via stacks. M8 and M9 carry power alone, and their supply pins
+# on M9 take the bumps. M6 straps lie over the lanes alone, where they join the lanes' M5 supply pins. In the
+# top's own rows they would run along the rails and leave the rails under them no way up to M7.
+set supply_pin_layer M9
+set straps {
+    {M7 0.544 0.096 10.8 5.4}
+    {M8 1.6 1.0 21.6 5.4}
+    {M9 1.6 1.0 21.6 10.8}
+}
+set lane_straps {
+    {M6 0.288 0.096 10.8 2.7}
+}
+
+# The platform gives M8 and M9 no resistance, on which OpenROAD's drop analysis stops (PSM-0021). These are
+# the extraction rules' figures.
+set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# SCAN
+# The top stitches its own chains, each in one clock domain: 18 (west) and 19 (east) over the core_clk
+# registers and 20 over the ring_clk registers. The lower chains belong to the partitions.
+set scan_chains {18 core_clk 19 core_clk 20 ring_clk}
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# GLOBAL ROUTE
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -1,0 +1,68 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+open_stage scan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+# The partitions are fixed, and the dispatcher, the merger and the ring node stay in their regions.
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join $flow_dir rot_top scan_chains.tcl]
+
+# REPAIR
+# Every port gets a buffer of its own. scan_en, which reaches every flop and partition, is buffered here for
+# slew and load alone, not for its timing at the functional period.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer_master
+repair_design
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+        dict set ties $master [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    }
+}
+dict for {master pin} $ties {
+    repair_tie_fanout $master/$pin
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# UTILIZATION
+# The top's own cells (taps included, fill and decap aside) over its free area, which is the core less the
+# partitions and their halos within it, as placed and with the allowances for hold buffers and the clock tree.
+set block [ord::get_db_block]
+set cells [census]
+set core [$block getCoreArea]
+lassign [lmap value $macro_halo {ord::microns_to_dbu $value}] halo_x halo_y
+set partition_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set width [expr {min([$box xMax] + $halo_x, [$core xMax]) - max([$box xMin] - $halo_x, [$core xMin])}]
+    set height [expr {min([$box yMax] + $halo_y, [$core yMax]) - max([$box yMin] - $halo_y, [$core yMin])}]
+    set partition_area [expr {$partition_area + [ord::dbu_to_microns $width] * [ord::dbu_to_microns $height]}]
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set free_area [expr {$core_area - $partition_area}]
+set planned_area [expr {[dict get $cells cell_area] + [dict get $cells hold_area] + [dict get $cells tree_area]}]
+set utilization [open [file join $report_dir utilization.rpt] w]
+foreach {name value} [list flops [dict get $cells flops] cell_area_um2 [dict get $cells cell_area] \
+        core_area_um2 $core_area partition_area_um2 $partition_area free_area_um2 $free_area \
+        free_utilization_pct [expr {100 * [dict get $cells cell_area] / $free_area}] \
+        planned_utilization_pct [expr {100 * $planned_area / $free_area}]] {
+    puts $utilization [format "%-24s %.1f" $name $value]
+    puts [format "utilization %-24s %.1f" $name $value]
+}
+close $utilization
+
+save_stage place
+write_def [file join $build_dir place.def]
+report_design_area
