@@ -241,6 +241,7 @@ proc pin_centre {inst pin} {
 }
 
 set m5_tracks [edge_tracks M5 south]
+set misplaced {}
 set outline [open [file join $report_dir outline.rpt] w]
 foreach {name value} [list die_width_um $die_width die_height_um $die_height core_height_um $core_height \
         lane_channel_um $lane_channel row_channel_um $row_channel buffer_x_um $buffer_x buffer_y_um $buffer_y] {
@@ -274,8 +275,14 @@ foreach inst $lanes lane {0 1 2 3} {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $off_track]
     puts $outline $line
     puts "outline $line"
+    if {!$facing || $off_track} {
+        lappend misplaced [$inst getName]
+    }
 }
 close $outline
+if {[llength $misplaced]} {
+    error "buffer ports that face away from the buffer or lie off the M5 tracks: $misplaced"
+}
 
 save_stage floorplan
 write_def [file join $build_dir floorplan.def]
