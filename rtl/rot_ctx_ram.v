@@ -112,8 +112,18 @@ module rot_ctx_ram (
         end
     end
 
+    // Armed by the first reset, so that a random start state before reset is not judged.
+    reg         armed;
+
+    initial armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && (seen_next || seen_after)) begin
+        if (!rst_n)
+            armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (armed && rst_n && (seen_next || seen_after)) begin
             for (i = 0; i < 8; i = i + 1)
                 assert (rd_data[8*i +: 7] == shadow[{read_addr, i[2:0]}]);
         end
