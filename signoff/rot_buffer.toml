@@ -42,3 +42,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# The bank latency bench drives the buffer's own ports, so it also judges the
+# pool's grant order, the two-bank limit and ownership, which the top-level
+# bench sees only through their effect on tiles.
+[[extra_bench]]
+top = "rot_latency_tb"
+files = ["rtl/rot_buffer.v", "rtl/rot_bank_alloc.v", "rtl/rot_write_xbar.v", "rtl/rot_read_xbar.v", "rtl/rot_block_perm.v", "rtl/rot_bank_ram.v", "rtl/rot_clock_gate.v", "macros/fakeram_256x64/fakeram_256x64.v", "tb/cells/ICGx1_ASAP7_75t_R.v", "tb/rot_latency_tb.sv"]
+plusargs = ["+test=latency"]
