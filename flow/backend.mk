@@ -46,6 +46,12 @@ build/$(1)/final_views/$(1)_%.lib: build/$(1)/final.odb build/$(1)/final.spef fl
 endef
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call final_view_rules,$(level))))
 
+# PICTURES
+$(foreach level,$(BACKEND_LEVELS),build/$(level)/images/final.png): build/%/images/final.png: build/%/final.def flow/image.tcl
+	$(flow_viewer) -log build/$*/image_final.log flow/image.tcl
+
+$(foreach level,$(BACKEND_LEVELS),build/$(level)/images/final.png): FLOW_PICTURE = final
+
 # TARGETS
 # The sign-off command runs whole on one level at a time. Its timing and electrical checks alone take a few
 # minutes and judge a new layout first.
@@ -55,7 +61,7 @@ $(addprefix cts-,$(BACKEND_LEVELS)): cts-%: build/%/cts.odb
 $(addprefix route-,$(BACKEND_LEVELS)): route-%: build/%/final.def
 	@cat build/$*/reports/timing_final.rpt
 
-$(addprefix gds-,$(BACKEND_LEVELS)): gds-%: build/%/final.gds ;
+$(addprefix gds-,$(BACKEND_LEVELS)): gds-%: build/%/final.gds build/%/images/final.png ;
 
 final-views: $(foreach level,$(BACKEND_LEVELS),$(call FINAL_VIEWS,$(level)))
 
