@@ -28,3 +28,21 @@ test-mutants:
 	signoff run signoff/rot_top.toml --only mutants --out build/signoff_mutants
 
 .PHONY: test test-model test-function test-mutants check-overrides
+
+# PICTURES FOR THE DOCUMENTS
+# Copies of the layout pictures, scaled down for the repository.
+DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \
+	doc/images/rot_top_place.png
+
+doc/images/rot_lane_final.png: build/rot_lane/images/final.png
+doc/images/rot_buffer_final.png: build/rot_buffer/images/final.png
+doc/images/rot_buffer_congestion.png: build/rot_buffer/images/groute_congestion.png
+doc/images/rot_top_place.png: build/rot_top/images/place.png
+
+$(DOC_PICTURES):
+	@mkdir -p doc/images
+	convert $< -resize 900x -strip -colors 128 PNG8:$@
+
+pictures: $(DOC_PICTURES)
+
+.PHONY: pictures
