@@ -6,3 +6,12 @@ source [file join [file dirname [info script]] clocks.sdc]
 
 source [file join [file dirname [info script]] environment.sdc]
 source [file join [file dirname [info script]] ports.sdc]
+
+# SCAN ENABLE
+# The tester changes scan_en only while both clocks run at the 10 ns shift period, and lets a whole shift period
+# pass before the next active edge, so sign-off holds it at 0 in the functional mode and times it in the shift
+# mode alone. Four core periods less the 588 ps input delay leave it 4.1 ns on chip, under the 5 ns of shift.
+# scan_en settles within a shift period, so four core periods bound it tighter than the shift mode does.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+# The hold check of scan_en stays at the launch edge, as in the shift mode.
+set_multicycle_path -hold 3 -from [get_ports scan_en]
