@@ -39,7 +39,10 @@ set lane_placements {
 # meets it, since its wires arrive along that channel from the south edge. The registers that carry a stream
 # across the die (g_far) stay free, so that the placer puts them midway.
 set ring_node_size {16.0 12.0}
-set region_edge_margin 5.0
+
+# The strip outside the regions at the die's west and east edges also takes the first M7 strap, whose via stacks
+# down to the rails leave few horizontal tracks, so that the units' own wires don't have to cross it.
+set region_edge_margin 7.0
 set unit_regions {
     {dispatch  {u_dispatch.*}  {*g_far*} west}
     {merge     {u_merge.*}     {*g_far*} east}
@@ -51,6 +54,9 @@ set unit_regions {
 # ring, clock and reset pins go up the channel between lanes 2 and 3 on M5. That channel is just under 8 um
 # wide, so they take every second track (0.096 um) to fit 70 pins into 6.7 um. Scan pins sit on M7 under the middle of the lower lanes, where the
 # lanes' own scan pins are straight above, and under the lane channel for the buffer's and the top's chains.
+# The stream pins spread over most of the middle row's height, since at a closer pitch their wires crowd the
+# horizontal tracks where they enter the dispatcher's and the merger's regions.
+set stream_pin_pitch 0.768
 proc scan_bits {chains} {
     set bits {}
     foreach direction {scan_in scan_out} {
@@ -61,9 +67,9 @@ proc scan_bits {chains} {
     return $bits
 }
 set pin_groups [list \
-    [list west M4 {$die_height / 2} 0.192 {s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tdest s_axis_tready \
+    [list west M4 {$die_height / 2} $stream_pin_pitch {s_axis_tdata s_axis_tvalid s_axis_tlast s_axis_tdest s_axis_tready \
         s_axis_lane_ready}] \
-    [list east M4 {$die_height / 2} 0.192 {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tready}] \
+    [list east M4 {$die_height / 2} $stream_pin_pitch {m_axis_tdata m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tready}] \
     [list south M5 {$die_width / 2} 0.096 {ring_in_valid ring_in_data ring_clk ring_rst_n core_clk core_rst_n \
         ring_out_valid ring_out_data}] \
     [list south M7 {$lane_width / 2} 0.192 [scan_bits {0 1 2 3 8 9 10 11}]] \
@@ -76,8 +82,11 @@ set pin_groups [list \
 # on M9 take the bumps. M6 straps lie over the lanes alone, where they join the lanes' M5 supply pins. In the
 # top's own rows they would run along the rails and leave the rails under them no way up to M7.
 set supply_pin_layer M9
+
+# The M7 straps' offset keeps their via stacks clear of the buffer's west corners, where wires turn into the row
+# channels.
 set straps {
-    {M7 0.544 0.096 10.8 5.4}
+    {M7 0.544 0.096 10.8 2.7}
     {M8 1.6 1.0 21.6 5.4}
     {M9 1.6 1.0 21.6 10.8}
 }
@@ -95,9 +104,24 @@ set power_layer_rc {M8 8.4e-3 M9 8.9e-3}
 set scan_chains {18 core_clk 19 core_clk 20 ring_clk}
 
 # PLACEMENT
-set place_density 0.60
+# A closer placement keeps the units' wires short, which relieves routing more than spreading the cells does.
+set place_density 0.75
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # GLOBAL ROUTE
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# The vertical layers and M6, which crosses the lanes, keep less in reserve than M2 and M4 among the rails.
+set layer_adjustments {M2 0.25 M3 0.15 M4 0.2 M5 0.15 M6 0.1 M7 0.1}
+
+# SCAN ENABLE TREE
+# Levels from the leaves up as buffer, most loads and widest span of a cluster in um. The placer's own buffers
+# on scan_en form a chain, so they are taken out and the net is rebuilt as a tree of clusters by place. The
+# tree's buffers and nets are kept from later repair, which would otherwise size them down and chain them again.
+set scan_enable_levels {
+    {BUFx4f_ASAP7_75t_L 24 30}
+    {BUFx8_ASAP7_75t_L 10 80}
+    {BUFx12f_ASAP7_75t_L 6 120}
+    {BUFx12f_ASAP7_75t_L 3 200}
+    {BUFx12f_ASAP7_75t_L 2 1000}
+}
+set scan_enable_root_buffer BUFx12f_ASAP7_75t_L

@@ -10,9 +10,11 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source [file join $flow_dir rot_top scan_chains.tcl]
 
+# SCAN ENABLE TREE
+source [file join $flow_dir rot_top scan_enable_tree.tcl]
+
 # REPAIR
-# Every port gets a buffer of its own. scan_en, which reaches every flop and partition, is buffered here for
-# slew and load alone, not for its timing at the functional period.
+# Every port gets a buffer of its own.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer_master
 repair_design
@@ -26,6 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 dict for {master pin} $ties {
     repair_tie_fanout $master/$pin
 }
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
