@@ -1,0 +1,63 @@
+Testbench, assertions and mutants
+=================================
+
+Runs at commits 7d2a079 to a347352, through the sign-off command (``signoff run signoff/rot_top.toml --only
+design,bench,mutants``) and the project's own targets (``make test-assertions test-latency``).
+
+Bench
+-----
+
+All ten runs pass on the RTL. The sign-off command took 28 s for the ten runs together, against the limit of
+40 s. The workload run gives the throughput figure:
+
+::
+
+    FIGURE tile_interval_cycles 8202
+    FIGURE tile_pixels 16384
+    figures: bench_tile_interval_cycles=8202 bench_tile_pixels=16384
+
+Every lane takes 32,807 cycles a tile (32,768 for the decisions, 26 to the first pixel, about 11 for the flush and
+the trailer), so four lanes give 8,202 cycles a tile against the goal of 8,300.
+
+Assertions
+----------
+
+The sign-off command builds the bench without assertion checking, so ``make test-assertions`` runs the same ten
+runs with assertions enabled. Both design assertions were seen to fail on a bad copy of the RTL:
+
+::
+
+    bypass removed from rot_ctx_ram, run back2back:
+    [294588] %Error: rot_ctx_ram.v:118: Assertion failed in rot_tb.dut.u_lane0.u_dec_ctx
+    pool eligible to grant on a request's own cycle, run single:
+    [280476] %Error: rot_bank_alloc.v:111: Assertion failed in rot_tb.dut.u_buffer.u_alloc
+
+The context assertion first fired at the first edge from a random start state, before reset had acted. It is now
+armed by the first reset.
+
+Bank latency bench
+------------------
+
+The latency bench drives ``rot_buffer`` alone and reads every bank from every lane: all 32 pairs take 6 cycles from
+the lane's request register to its data register. With ``+extra_bank=5`` (one more register on bank 5's return
+path in the bench) it fails with 20 errors, and ``make test-latency`` checks both outcomes.
+
+Mutants
+-------
+
+First run (``build/signoff_mutants_trial``): 28 of 30 over all modules and 16 of 20 in control logic, with six
+survivors. Survivor 26 (the decoder reporting a tile done before the rest of a long packet arrived) was a real gap:
+the malformed run now holds back the beats past each long packet's count until the tile is decoded, and the
+mutant fails the trailer check:
+
+::
+
+    lane 0 packet 2 beat 99: expected 1_c300030e00040502, got 1_c300030e00000502
+
+After that change: 29 of 30 and 16 of 20. The other five survivors change nothing that the interface specifies at
+the ports. Traces of every output of ``rot_top`` in every cycle of all ten runs were equal with and without
+survivors 108, 109 and 110. Survivors 7 and 101 change only timing: 101 slows lane 1 from 32,807 to 33,053 cycles
+a tile (the engine from 8,202 to 8,218 cycles), within the goal, and no document states a tighter bound.
+
+The buffer's own configuration drew a control bar of 60% against 70% before the latency bench was counted for it;
+see ``signoff/pending``.

@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run that built or judged a level. Figures are at SS for setup and FF for hold unless the row says
+otherwise; hold before the clock tree is not judged. Records of the runs that decided something are beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis
+     - 233cabd
+     - rot_lane
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,942.9 cells and macros
+   * - first synthesis
+     - 233cabd
+     - rot_buffer
+     - synthesis
+     - +17 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,581.3 cells and macros
+   * - first synthesis
+     - 233cabd
+     - rot_top
+     - synthesis
+     - +91 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 2,490.4 own cells
+   * - partition placement
+     - 233cabd
+     - rot_lane
+     - global route
+     - 0 (worst +83.1)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - core 6,298.2
+   * - partition placement
+     - 233cabd
+     - rot_buffer
+     - global route
+     - 0 (worst +94.9)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - core 12,895.4
+   * - top placement
+     - a956e74
+     - rot_top
+     - global route
+     - -945.4 (scan_en only)
+     - -1,291,660
+     - n/a
+     - 368
+     - n/a
+     - die 331.99 x 166.00 um
