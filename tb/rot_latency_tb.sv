@@ -6,6 +6,10 @@ module rot_latency_tb;
   localparam int READ_TO_VALID = 5;       // br_valid in cycle t, bd_valid in cycle t+5
   localparam int LATENCY_LIMIT = 8;
 
+  // round-robin cases, a lane granted alone and then the lanes that request in one cycle
+  localparam int       ALONE_FIRST [8] = '{1, 2, 3, 0, 0, 2, 3, 1};
+  localparam bit [3:0] TOGETHER [8] = '{4'b0101, 4'b1011, 4'b1111, 4'b1111, 4'b0011, 4'b1100, 4'b0110, 4'b1001};
+
   // SETTINGS
   real   period_ns;
   int    extra_bank;                      // bank whose return path gets extra stages, 8 for all
@@ -81,6 +85,8 @@ module rot_latency_tb;
   int          read_bank [4];
   int          grants [4] = '{0, 0, 0, 0};
   int          grant_bank [4];
+  logic        request_open [4];
+  logic [READ_TO_VALID-1:0] read_history [4];
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -116,6 +122,23 @@ module rot_latency_tb;
       if (rst_n && alloc_grant[n] === 1'b1) begin
         grants[n] <= grants[n] + 1;
         grant_bank[n] <= int'(alloc_bank[n]);
+      end
+    end
+
+    // GRANT AND RETURN CHECKS
+    // A request in the cycle of its lane's grant is a second request before that grant, so it opens nothing.
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        request_open[n] <= 1'b0;
+        read_history[n] <= '0;
+      end else begin
+        if (alloc_grant[n] === 1'b1 && !request_open[n])
+          fail($sformatf("lane %0d: alloc_grant without an open request", n));
+        request_open[n] <= (alloc_grant[n] === 1'b1) ? 1'b0 : (request_open[n] | alloc_req[n]);
+        if (bd_valid[n] !== read_history[n][READ_TO_VALID - 1])
+          fail($sformatf("lane %0d: bd_valid %b, br_valid %0d cycles before was %b",
+                         n, bd_valid[n], READ_TO_VALID, read_history[n][READ_TO_VALID - 1]));
+        read_history[n] <= {read_history[n][READ_TO_VALID - 2:0], br_valid[n]};
       end
     end
   end
@@ -169,8 +192,10 @@ module rot_latency_tb;
   int latency_seen;
   int latency_table [4][8];
 
-  task automatic timed_read(input int lane, input int bank, input int address, input int rotation,
-                            input logic [63:0] want, output int latency);
+  // The read can share its cycle with a write of the same lane to the same bank.
+  task automatic launch_read(input int lane, input int bank, input int address, input int rotation,
+                             input bit with_write, input int write_address, input logic [63:0] write_data,
+                             output int latency);
     longint start;
     tick();
     read_bank[lane] = bank;
@@ -178,11 +203,18 @@ module rot_latency_tb;
     br_bank[lane] <= 3'(bank);
     br_addr[lane] <= 8'(address);
     br_rot[lane] <= 2'(rotation);
+    if (with_write) begin
+      bw_valid[lane] <= 1'b1;
+      bw_bank[lane] <= 3'(bank);
+      bw_addr[lane] <= 8'(write_address);
+      bw_data[lane] <= write_data;
+    end
     launch_cycle[lane] = cycle;
     start = cycle;
     tick();
     br_valid[lane] <= 1'b0;
     br_addr[lane] <= 8'(~address);
+    bw_valid[lane] <= 1'b0;
     while (!data_valid[lane] && cycle < start + 24)
       tick();
     if (!data_valid[lane]) begin
@@ -191,9 +223,6 @@ module rot_latency_tb;
       return;
     end
     latency = int'(capture_cycle[lane] - launch_cycle[lane]);
-    if (data_q[lane] !== want)
-      fail($sformatf("lane %0d bank %0d address %0d rotation %0d: data %016h, expected %016h",
-                     lane, bank, address, rotation, data_q[lane], want));
     if (extra_cycles == 0 && valid_cycle[lane] - launch_cycle[lane] != READ_TO_VALID)
       fail($sformatf("lane %0d bank %0d: bd_valid %0d cycles after br_valid, expected %0d",
                      lane, bank, valid_cycle[lane] - launch_cycle[lane], READ_TO_VALID));
@@ -203,7 +232,34 @@ module rot_latency_tb;
       fail($sformatf("lane %0d bank %0d: latency %0d cycles, other reads took %0d", lane, bank, latency, latency_seen));
     if (latency > LATENCY_LIMIT)
       fail($sformatf("lane %0d bank %0d: latency %0d cycles, more than %0d", lane, bank, latency, LATENCY_LIMIT));
+  endtask
+
+  task automatic timed_read(input int lane, input int bank, input int address, input int rotation,
+                            input logic [63:0] want, output int latency);
+    launch_read(lane, bank, address, rotation, 1'b0, 0, 64'h0, latency);
+    if (latency >= 0 && data_q[lane] !== want)
+      fail($sformatf("lane %0d bank %0d address %0d rotation %0d: data %016h, expected %016h",
+                     lane, bank, address, rotation, data_q[lane], want));
     repeat (4) tick();
+  endtask
+
+  // The read's data is undefined here, but it must come back at the fixed latency and the write must land.
+  task automatic read_meets_write(input int lane, input int bank, input int read_address, input int write_address,
+                                  input logic [63:0] write_data);
+    int latency;
+    launch_read(lane, bank, read_address, 0, 1'b1, write_address, write_data, latency);
+    repeat (4) tick();
+    timed_read(lane, bank, write_address, 0, write_data, latency);
+  endtask
+
+  task automatic foreign_write(input int lane, input int bank, input int address, input logic [63:0] data);
+    tick();
+    bw_valid[lane] <= 1'b1;
+    bw_bank[lane] <= 3'(bank);
+    bw_addr[lane] <= 8'(address);
+    bw_data[lane] <= data;
+    tick();
+    bw_valid[lane] <= 1'b0;
   endtask
 
   // BANK POOL
@@ -226,6 +282,51 @@ module rot_latency_tb;
     repeat (8) tick();
     if (grants[lane] != granted + 1)
       fail($sformatf("lane %0d: a second grant for one request", lane));
+  endtask
+
+  task automatic request(input int lane);
+    tick();
+    alloc_req[lane] <= 1'b1;
+    tick();
+    alloc_req[lane] <= 1'b0;
+  endtask
+
+  // Lanes in mask request in one cycle. Round-robin order starts after the lane granted last, and the
+  // lowest free bank goes to each grant in turn, so the k-th lane in that order must get the k-th free bank.
+  task automatic allocate_together(input logic [3:0] mask, input int last, input logic [7:0] free);
+    int granted [4];
+    int want [4];
+    int bank;
+    bank = 0;
+    for (int i = 1; i <= 4; i++) begin
+      int lane;
+      lane = (last + i) % 4;
+      want[lane] = -1;
+      if (mask[lane]) begin
+        while (!free[bank])
+          bank++;
+        want[lane] = bank;
+        bank++;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      granted[lane] = grants[lane];
+    tick();
+    for (int lane = 0; lane < 4; lane++)
+      alloc_req[lane] <= mask[lane];
+    tick();
+    for (int lane = 0; lane < 4; lane++)
+      alloc_req[lane] <= 1'b0;
+    repeat (40) tick();
+    for (int lane = 0; lane < 4; lane++)
+      if (mask[lane]) begin
+        if (grants[lane] != granted[lane] + 1)
+          fail($sformatf("requests %04b after lane %0d: lane %0d got %0d grants", mask, last, lane,
+                         grants[lane] - granted[lane]));
+        else if (grant_bank[lane] != want[lane])
+          fail($sformatf("requests %04b after lane %0d: lane %0d granted bank %0d, round-robin order gives bank %0d",
+                         mask, last, lane, grant_bank[lane], want[lane]));
+      end
   endtask
 
   task automatic free_bank_of(input int lane, input int bank);
@@ -268,6 +369,7 @@ module rot_latency_tb;
   // SEQUENCE
   initial begin
     int owner [8];
+    int foreign [4];
     int latency;
 
     $timeformat(-9, 3, " ns", 0);
@@ -323,6 +425,18 @@ module rot_latency_tb;
         fail($sformatf("stat_free %02h with every bank granted", stat_free));
       fill_banks(round, owner);
 
+      // writes into the next lane's bank are dropped
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int bank = 0; bank < 8; bank++)
+          if (owner[bank] == (lane + 1) % 4 && bank % 2 == round % 2)
+            foreign[lane] = bank;
+        foreign_write(lane, foreign[lane], 200 + lane, ~pattern(round, foreign[lane], 200 + lane));
+      end
+      repeat (4) tick();
+      for (int lane = 0; lane < 4; lane++)
+        timed_read((lane + 1) % 4, foreign[lane], 200 + lane, 0,
+                   pattern(round, foreign[lane], 200 + lane), latency);
+
       for (int lane = 0; lane < 4; lane++)
         for (int bank = 0; bank < 8; bank++)
           if (owner[bank] == lane) begin
@@ -336,33 +450,74 @@ module rot_latency_tb;
             timed_read(lane, (bank + 2) % 8, bank * 5, 0, 64'h0, latency);
           end
 
+      // a write and a read of one bank in one cycle, on one word and on two
+      for (int bank = 0; bank < 8; bank++)
+        read_meets_write(owner[bank], bank, 100 + bank, bank % 2 ? 110 + bank : 100 + bank,
+                         ~pattern(round, bank, 0));
+
       for (int bank = 0; bank < 8; bank++)
         free_bank_of(owner[bank], bank);
       repeat (8) tick();
       if (stat_free !== 8'hFF)
         fail($sformatf("stat_free %02h after every bank was released", stat_free));
+
+      // the lane that released a bank no longer owns it
+      for (int bank = 0; bank < 8; bank++)
+        timed_read(owner[bank], bank, (bank * 37 + round * 11) % 256, 0, 64'h0, latency);
     end
 
-    // a third request waits for a release
-    begin
+    // held-bank limit on every lane, with a release of another lane's bank and a repeated request
+    for (int lane = 0; lane < 4; lane++) begin
       int granted;
-      allocate(2, 0);
-      allocate(2, 1);
-      granted = grants[2];
-      tick();
-      alloc_req[2] <= 1'b1;
-      tick();
-      alloc_req[2] <= 1'b0;
-      repeat (30) tick();
-      if (grants[2] != granted)
-        fail("lane 2 granted a third bank");
-      free_bank_of(2, 0);
-      repeat (24) tick();
-      if (grants[2] != granted + 1 || grant_bank[2] != 0)
-        fail($sformatf("lane 2 after a release: %0d grants, bank %0d", grants[2] - granted, grant_bank[2]));
-      free_bank_of(2, 0);
-      free_bank_of(2, 1);
+      allocate(lane, 0);
+      allocate(lane, 1);
+      allocate((lane + 1) % 4, 2);
+      granted = grants[lane];
+      free_bank_of(lane, 2);
       repeat (8) tick();
+      if (stat_free !== 8'hF8)
+        fail($sformatf("stat_free %02h after lane %0d released bank 2 of lane %0d", stat_free, lane, (lane + 1) % 4));
+      request(lane);
+      repeat (6) tick();
+      request(lane);
+      repeat (30) tick();
+      if (grants[lane] != granted)
+        fail($sformatf("lane %0d granted a third bank", lane));
+      free_bank_of(lane, 0);
+      repeat (24) tick();
+      if (grants[lane] != granted + 1 || grant_bank[lane] != 0)
+        fail($sformatf("lane %0d after a release: %0d grants, bank %0d", lane, grants[lane] - granted,
+                       grant_bank[lane]));
+      free_bank_of(lane, 1);
+      repeat (24) tick();
+      if (grants[lane] != granted + 1)
+        fail($sformatf("lane %0d: a second request before the grant was granted too", lane));
+      free_bank_of(lane, 0);
+      free_bank_of((lane + 1) % 4, 2);
+      repeat (8) tick();
+      if (stat_free !== 8'hFF)
+        fail($sformatf("stat_free %02h after the limit test of lane %0d", stat_free, lane));
+    end
+
+    // round-robin order among lanes requesting in one cycle, after one lane was granted alone
+    for (int k = 0; k < 8; k++) begin
+      allocate(ALONE_FIRST[k], 0);
+      allocate_together(TOGETHER[k], ALONE_FIRST[k], 8'hFE);
+      free_bank_of(ALONE_FIRST[k], 0);
+      for (int lane = 0; lane < 4; lane++)
+        if (TOGETHER[k][lane])
+          free_bank_of(lane, grant_bank[lane]);
+      repeat (8) tick();
+      if (stat_free !== 8'hFF)
+        fail($sformatf("stat_free %02h after round-robin case %0d", stat_free, k));
+
+      // the same requests again, after the last lane of the first group
+      if (TOGETHER[k] == 4'b1111) begin
+        allocate_together(TOGETHER[k], ALONE_FIRST[k], 8'hFF);
+        for (int lane = 0; lane < 4; lane++)
+          free_bank_of(lane, grant_bank[lane]);
+        repeat (8) tick();
+      end
     end
 
     $display("read latency from the lane's request register to its data register (cycles)");
