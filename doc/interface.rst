@@ -304,7 +304,8 @@ Bank pool
 
 A lane sends ``alloc_req`` and waits for its ``alloc_grant``. It keeps at most one request outstanding and holds at
 most two banks, one being written by its decoder and one being read by its encoder. The pool answers every request
-with exactly one grant, of the lowest-numbered free bank, as soon as a bank is free. Requests of several lanes in
+with exactly one grant, of the lowest-numbered free bank, as soon as a bank is free. ``alloc_bank`` is 0 after
+reset and holds the last bank granted while ``alloc_grant`` is low. Requests of several lanes in
 one cycle are granted in round-robin order. A lane returns a bank with ``free_valid`` after the data of its last
 read has arrived. A request made while the lane already holds two banks waits until it has released one. A second
 request before the grant is ignored.
@@ -317,7 +318,8 @@ order. When the tile is complete and its last write has passed the bank (at leas
 ``bw_valid``), the bank is handed to the lane's encoder, which reads the 256 blocks of the rotated tile, each once.
 
 A read has a fixed latency. For ``br_valid`` high in cycle t, ``bd_valid`` is high in cycle t+5 with the data, and
-the lane's data register holds it in cycle t+6. The latency is the same for every bank and every lane. The buffer
+the lane's data register holds it in cycle t+6. The latency is the same for every bank and every lane.
+``bd_data`` is 0 after reset and holds the last read's data while ``bd_valid`` is low. The buffer
 turns the output block (R, C) and rotation r into a source block and a bit order (N = W/8):
 
 ====  ======================  ===================================
