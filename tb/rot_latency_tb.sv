@@ -94,6 +94,8 @@ module rot_latency_tb;
   for (genvar n = 0; n < 4; n++) begin : lane
     logic        delay_valid [0:7];
     logic [63:0] delay_data [0:7];
+    logic [63:0] held_data;
+    logic [2:0]  held_bank;
 
     always_comb begin
       if (extra_cycles > 0 && (extra_bank == 8 || extra_bank == read_bank[n])) begin
@@ -139,6 +141,23 @@ module rot_latency_tb;
           fail($sformatf("lane %0d: bd_valid %b, br_valid %0d cycles before was %b",
                          n, bd_valid[n], READ_TO_VALID, read_history[n][READ_TO_VALID - 1]));
         read_history[n] <= {read_history[n][READ_TO_VALID - 2:0], br_valid[n]};
+      end
+    end
+
+    // HELD OUTPUTS
+    // Between valids, bd_data keeps the last read's data and alloc_bank the last bank granted, both 0 after reset.
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        held_data <= 64'd0;
+        held_bank <= 3'd0;
+      end else begin
+        if (bd_valid[n] !== 1'b1 && bd_data[n] !== held_data)
+          fail($sformatf("lane %0d: bd_data changed to %h with bd_valid low, held %h", n, bd_data[n], held_data));
+        if (alloc_grant[n] !== 1'b1 && alloc_bank[n] !== held_bank)
+          fail($sformatf("lane %0d: alloc_bank changed to %0d with alloc_grant low, held %0d", n, alloc_bank[n],
+                         held_bank));
+        held_data <= bd_data[n];
+        held_bank <= alloc_bank[n];
       end
     end
   end
