@@ -5,6 +5,9 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
+-include flow/checks.mk
+-include flow/flat.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
