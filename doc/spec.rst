@@ -304,3 +304,48 @@ has straps on M5 and M6 with supply pins on M6, joined by the top's M7 straps. T
 M8 and M9 mesh that carries power alone. The 3% static drop a rail is shared as 2.0% for the top grid and 1.0%
 inside each partition, since the drops add. Each bank is counted at 4 mW and each context SRAM at 3 mW on top of
 its Liberty power.
+
+Sizes and margins
+-----------------
+
+The figures below were derived at the first synthesis and the first layouts of each level (records in ``runs/``).
+
+Throughput
+    A lane takes 32,807 cycles a tile: 32,768 for the decisions, 26 from the encoder's start to its first pixel
+    and about 11 for the flush, the end marker and the trailer. The decoder side needs 32,793 and is hidden
+    behind the encoder. Four lanes give 8,202 cycles a tile, 98 cycles (1.2%) inside the goal of 8,300.
+
+Bank latency
+    Six register stages from the lane's request register to its data register, against a limit of 8. Two stages
+    are left for the layout. The farthest bank is reached across a plain top channel of at most 8 um.
+
+Buffers and credits
+    The lane's receive buffer and the merger's lane FIFO hold 8 beats each, which covers the credit round trip of
+    the farthest lane placement (one middle-row stage each way). The dispatcher's lane FIFO holds 12 beats: a burst
+    of 8 plus the 3 beats of the previous burst that may still be in the skid buffer and the FIFO when the source
+    looks at ``s_axis_lane_ready``, and one spare.
+
+Port budgets
+    706 ps of input and output delay at a partition port (60% of 1,176 ps, rounded up to the whole picosecond),
+    6 ns in mode shift, and a minimum output delay of -40 ps, which covers 20 ps of skew between partitions with
+    20 ps to spare.
+
+Outlines
+    Each partition's core is its cell area (flops at the scan flop's area, mapped logic, port buffers, 4% for
+    repair, five hold buffers on each SRAM input, one tree buffer for ten flops, taps) plus its macros, over 0.56.
+
+    ============  ==========  ============  =================  ====================
+    level         cell area   macro area    core               die
+    ============  ==========  ============  =================  ====================
+    rot_lane      2,710 um2   795 um2       159.84 x 39.42 um  162.00 x 41.58 um
+    rot_buffer    1,561 um2   5,618 um2     185.33 x 69.66 um  187.49 x 71.82 um
+    rot_top       n/a         partitions    331.99 x 165.78    331.99 x 166.00 um
+    ============  ==========  ============  =================  ====================
+
+    The top is two lanes wide with a 7.992 um channel between them, the largest whole number of sites under 8 um,
+    and exactly twice as wide as it is tall. That leaves 5.40 um channels above and below the buffer.
+
+Cells
+    At the first synthesis, before scan, tree and repair: 13,872 cells a lane, 6,774 in the buffer and 11,954 in
+    the top's own logic, 74,216 in all against the plan's 111,000. ``TILE_W`` stays at 128, the widest allowed,
+    which is the nearest to the planned 20,000 cells a lane.
