@@ -15,3 +15,5 @@ source [file join [file dirname [info script]] ports.sdc]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 # The hold check of scan_en stays at the launch edge, as in the shift mode.
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+# scan_en reaches the ring_clk registers under the same four core periods, in place of the core-to-ring crossing bound.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk] [expr {4 * $core_period}]
