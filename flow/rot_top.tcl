@@ -125,3 +125,34 @@ set scan_enable_levels {
     {BUFx12f_ASAP7_75t_L 2 1000}
 }
 set scan_enable_root_buffer BUFx12f_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock wires are estimated as M5, on which the tree's long wires will run, and the tree is built of LVT buffers
+# for a short insertion delay.
+set clock_wire_layer M5
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set tree_cluster_size 16
+set tree_cluster_diameter 20
+
+# The partitions' registers and the top's stay within 20 ps of each other's mean clock arrival at SS and FF, so
+# that the partition ports' 40 ps hold margin covers the skew. Branches are balanced at SS to half of that.
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_R
+set balance_tolerance 8.0
+set balance_rounds 80
+
+# After routing, a branch may give up all its delay buffers or take this many more.
+set balance_eco_limit 3
+
+# REPAIR
+# Setup keeps a margin for extraction, and hold one for the fast corner's extracted wires.
+set setup_margin 20
+set hold_margin 12
+
+# ROUTING
+# Fillers of each threshold voltage, so that every gap takes the implant of its neighbours.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

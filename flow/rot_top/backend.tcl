@@ -1,0 +1,156 @@
+# CORNERS
+# Repair sees setup and hold at SS and hold at FF. Each corner reads the partitions' routed views of that corner.
+set corners {slow {SS ss} fast {FF ff}}
+set partition_view_dir final_views
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach flavour {R L SL} {
+        foreach {group date} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            lappend libs {*}[glob [file join $::platform_dir lib NLDM \
+                asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]]
+        }
+    }
+    return $libs
+}
+
+proc partition_libs {view} {
+    lmap partition $::partition_masters {
+        file join $::root_dir build $partition $::partition_view_dir ${partition}_$view.lib
+    }
+}
+
+# A stage after the tree reads the SDC with the tree built, so that the port delays count from the registers'
+# mean clock arrival.
+proc open_corners {stage} {
+    define_corners {*}[dict keys $::corners]
+    source [file join $::platform_dir liberty_suppressions.tcl]
+    dict for {name corner} $::corners {
+        lassign $corner cell_corner view
+        foreach lib [concat [corner_libs $cell_corner] [partition_libs $view]] {
+            read_liberty -corner $name $lib
+        }
+    }
+    read_db [file join $::build_dir $stage.odb]
+    source [file join $::platform_dir setRC.tcl]
+    set_wire_rc -clock -layer $::clock_wire_layer
+    estimate_parasitics -placement
+    set ::clock_tree_built [expr {$stage ne "place"}]
+    read_constraints
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# PARTITION CLOCK ARRIVALS
+# A partition's registers see the clock at its pin plus the partition's own mean insertion, which its timing view
+# session wrote into its log at each corner.
+proc partition_insertion {partition view} {
+    set log [open [file join $::root_dir build $partition final_views_$view.log]]
+    set text [read $log]
+    close $log
+    if {![regexp {mean register clock arrival ([-0-9.]+) ps} $text -> insertion]} {
+        error "no mean clock arrival in the $view view log of $partition"
+    }
+    return $insertion
+}
+
+proc pin_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising core_clk arrival at $pin"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The clock pins of the top's registers on the stream ports' paths.
+proc port_register_clock_pins {} {
+    set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tdest[*] m_axis_tready}]
+    set outputs [get_ports {s_axis_tready s_axis_lane_ready[*] m_axis_tdata[*] m_axis_tvalid m_axis_tlast \
+        m_axis_tdest[*]}]
+    set clock_pins {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+    set found {}
+    foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+            [get_fanin -to $outputs -startpoints_only -only_cells]] {
+        set name [get_full_name $inst]
+        if {[dict exists $clock_pins $name]} {
+            dict set found $name [dict get $clock_pins $name]
+        }
+    }
+    dict values $found
+}
+
+# Mean arrivals at each corner in ps: the top's registers, the top's registers on port paths, and each partition.
+proc clock_arrivals {} {
+    set arrivals {}
+    set port_pins [port_register_clock_pins]
+    dict for {name corner} $::corners {
+        lassign $corner cell_corner view
+        dict set arrivals $name top [mean_clock_arrival core_clk $name]
+        set sum 0.0
+        foreach pin $port_pins {
+            set sum [expr {$sum + [pin_arrival $pin $name]}]
+        }
+        dict set arrivals $name ports [expr {$sum / [llength $port_pins]}]
+        foreach inst $::partitions {
+            set master [[$inst getMaster] getName]
+            dict set arrivals $name [$inst getName] [expr {[pin_arrival [$inst getName]/$::macro_clock_pin $name] + \
+                [partition_insertion $master $view]}]
+        }
+    }
+    return $arrivals
+}
+
+proc report_clock_arrivals {stage} {
+    set arrivals [clock_arrivals]
+    set report [open [file join $::report_dir clock_arrivals_$stage.rpt] w]
+    dict for {corner values} $arrivals {
+        set spread [expr {[tcl::mathfunc::max {*}[dict values $values]] - [tcl::mathfunc::min {*}[dict values $values]]}]
+        foreach {name value} $values {
+            puts $report [format "%-6s %-10s %7.1f" $corner $name $value]
+        }
+        puts $report [format "%-6s %-10s %7.1f" $corner spread $spread]
+        puts [format "arrivals %s %s: %s, spread %.1f ps" $stage $corner \
+            [join [dict values [dict map {name value} $values {format "%s %.1f" $name $value}]] {, }] $spread]
+    }
+    close $report
+    return $arrivals
+}
+
+# TIMING SUMMARY
+# Worst setup and hold slack at each corner and the setup TNS of all, in ps, and the worst paths.
+proc corner_slack {side corner} {
+    with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only}
+    set worst 1e30
+    foreach {line slack} [regexp -all -inline -line {^\S+\s+(-?[0-9.]+)$} $text] {
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
+}
+
+proc report_corners {stage} {
+    set summary [open [file join $::report_dir timing_$stage.rpt] w]
+    set lines [list [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]]
+    foreach corner [dict keys $::corners] {
+        lappend lines [format "setup_slack_ps_%s %.1f" $corner [corner_slack max $corner]]
+        lappend lines [format "hold_slack_ps_%s %.1f" $corner [corner_slack min $corner]]
+    }
+    foreach line $lines {
+        puts $summary $line
+        puts "timing $stage: $line"
+    }
+    close $summary
+    set paths [file join $::report_dir timing_${stage}_paths.rpt]
+    report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout input_pin} -digits 1 > $paths
+    report_checks -path_delay min -group_path_count 5 -fields {slew capacitance fanout input_pin} -digits 1 >> $paths
+    foreach corner [dict keys $::corners] {
+        report_clock_latency -scenes $corner -digits 1 >> $paths
+        report_clock_skew -scenes $corner -digits 1 >> $paths
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+}

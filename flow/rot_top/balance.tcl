@@ -1,0 +1,166 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] common.tcl]
+source [file join $flow_dir rot_top backend.tcl]
+open_corners route
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner [file join $build_dir route.spef]
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set partitions [concat [find_macros rot_lane *] [find_macros rot_buffer *]]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CLOCK BALANCE
+# The tree stage balances the partitions' branches on estimated wires, which read the top's own tree later than
+# its extracted wires do. Each branch now gives up or takes delay buffers so that its partition's mean arrival
+# lies nearest the top's at both corners, by the delay that its own last buffer has at each corner.
+set arrivals [report_clock_arrivals route]
+
+proc delay_chain {partition} {
+    set chain {}
+    foreach inst [$::block getInsts] {
+        if {[regexp "^[$partition getName]_clock_delay_(\[0-9\]+)\$" [$inst getName]]} {
+            lappend chain $inst
+        }
+    }
+    return $chain
+}
+
+proc buffer_delay {inst corner} {
+    expr {[pin_arrival [$inst getName]/Y $corner] - [pin_arrival [$inst getName]/A $corner]}
+}
+
+set plan {}
+foreach partition $partitions {
+    set name [$partition getName]
+    set chain [delay_chain $partition]
+    set end [$block findInst ${name}_clock_end]
+    set reference [expr {[llength $chain] ? [lindex $chain end] : $end}]
+    set best_count 0
+    set best_error 1e30
+    for {set count [expr {-[llength $chain]}]} {$count <= $balance_eco_limit} {incr count} {
+        set error 0.0
+        foreach corner [dict keys $corners] {
+            set offset [expr {[dict get $arrivals $corner $name] - [dict get $arrivals $corner top]}]
+            set error [expr {max($error, abs($offset + $count * [buffer_delay $reference $corner]))}]
+        }
+        if {$error < $best_error} {
+            set best_error $error
+            set best_count $count
+        }
+    }
+    puts [format "balance: %s %+d delay buffers, off the top by %.1f ps at worst" $name $best_count $best_error]
+    if {$best_count != 0} {
+        dict set plan $partition $best_count
+    }
+}
+
+proc unprotect {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
+}
+
+if {[dict size $plan]} {
+    remove_fillers
+    global_route -start_incremental
+    set touched {}
+    set added {}
+    set index 0
+    dict for {partition count} $plan {
+        set name [$partition getName]
+        set end [$block findInst ${name}_clock_end]
+        for {set step 0} {$step < abs($count)} {incr step} {
+            set chain [delay_chain $partition]
+            if {$count < 0} {
+                # The last buffer of the chain goes, and its loads move to the net that fed it.
+                set buffer [lindex $chain end]
+                unprotect $buffer
+                set in_net [[$buffer findITerm A] getNet]
+                set out_net [[$buffer findITerm Y] getNet]
+                foreach iterm [$out_net getITerms] {
+                    if {[$iterm getInst] ne $buffer} {
+                        unprotect [$iterm getInst]
+                        $iterm disconnect
+                        $iterm connect $in_net
+                    }
+                }
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $out_net
+                lappend touched $in_net
+            } else {
+                set pin [$end findITerm A]
+                set in_net [$pin getNet]
+                unprotect $end
+                lassign [$pin getAvgXY] found x y
+                set master [$db findMaster $delay_buffer]
+                set buffer [odb::dbInst_create $block $master ${name}_clock_delay_eco_$index]
+                set out_net [odb::dbNet_create $block ${name}_clock_delay_eco_$index]
+                $out_net setSigType CLOCK
+                $pin disconnect
+                [$buffer findITerm A] connect $in_net
+                [$buffer findITerm Y] connect $out_net
+                $pin connect $out_net
+                $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+                $buffer setPlacementStatus PLACED
+                lappend touched $in_net $out_net
+                lappend added $buffer
+                incr index
+            }
+        }
+    }
+
+    # Only the new buffers move into place, so that no other cell loses its wires.
+    if {[llength $added]} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -output_drc [file join $report_dir balance_drc.rpt] -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+}
+
+# FINAL
+# The database and the DEF are written ahead of extraction, which drops the router's patches.
+foreach inst [$block getInsts] {
+    if {[regexp {_clock_(driver|end|delay_[0-9]+|delay_eco_[0-9]+)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+save_stage final
+write_def [file join $build_dir final.def]
+write_verilog [file join $build_dir final.v]
+write_verilog -include_pwr_gnd [file join $build_dir final_pg.v]
+
+# TIMING
+# One set of extraction rules serves both corners, and each corner reads it.
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+write_spef [file join $build_dir final.spef]
+foreach corner [dict keys $corners] {
+    read_spef -corner $corner [file join $build_dir final.spef]
+}
+report_clock_arrivals final
+report_corners final
+report_design_area
