@@ -142,8 +142,10 @@ set delay_buffer BUFx2_ASAP7_75t_R
 set balance_tolerance 8.0
 set balance_rounds 80
 
-# After routing, a branch may give up all its delay buffers or take this many more.
+# After routing, a branch may give up all its delay buffers or take this many more, and a branch that keeps them
+# may change their threshold voltage.
 set balance_eco_limit 3
+set delay_flavours {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 # REPAIR
 # Setup keeps a margin for extraction, and hold one for the fast corner's extracted wires.

@@ -56,6 +56,46 @@ foreach partition $partitions {
     }
 }
 
+# A branch that keeps its buffers is tuned finer by the threshold voltage of its delay buffers, one at a time, each
+# to the flavour that brings its partition nearest the top. The cells share one outline, so no wire changes.
+proc partition_error {partition arrivals} {
+    set error 0.0
+    dict for {corner setting} $::corners {
+        set view [lindex $setting 1]
+        set master [[$partition getMaster] getName]
+        set arrival [expr {[pin_arrival [$partition getName]/$::macro_clock_pin $corner] + \
+            [partition_insertion $master $view]}]
+        set error [expr {max($error, abs($arrival - [dict get $arrivals $corner top]))}]
+    }
+    return $error
+}
+
+set swapped 0
+foreach partition $partitions {
+    if {[dict exists $plan $partition]} {
+        continue
+    }
+    foreach buffer [delay_chain $partition] {
+        set best_master [$buffer getMaster]
+        set best_error [partition_error $partition $arrivals]
+        $buffer setDoNotTouch 0
+        foreach flavour $delay_flavours {
+            $buffer swapMaster [$db findMaster $flavour]
+            set error [partition_error $partition $arrivals]
+            if {$error < $best_error - 0.5} {
+                set best_error $error
+                set best_master [$buffer getMaster]
+            }
+        }
+        $buffer swapMaster $best_master
+        if {[$best_master getName] ne $delay_buffer} {
+            incr swapped
+        }
+    }
+    puts [format "balance: %s off the top by %.1f ps at worst after the flavour of its delay buffers" \
+        [$partition getName] [partition_error $partition $arrivals]]
+}
+
 proc unprotect {inst} {
     $inst setDoNotTouch 0
     foreach iterm [$inst getITerms] {
@@ -63,6 +103,13 @@ proc unprotect {inst} {
             [$iterm getNet] setDoNotTouch 0
         }
     }
+}
+
+if {$swapped && ![dict size $plan]} {
+    remove_fillers
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
 }
 
 if {[dict size $plan]} {
