@@ -1,0 +1,38 @@
+# SCAN SHIFT SIMULATION
+# The chains are traced in each level's final netlist (the top's placed one while its routed one is missing or
+# older), and the bench shifts a pattern through all of them in the simulator, in four states with cell models
+# written from the slow Liberty. The partitions' final netlists stand inside the top.
+CHECK_DIR := build/checks
+CHECK_MACRO_MODELS := macros/sram_1r1w_128x64/sram_1r1w_128x64.v macros/fakeram_256x64/fakeram_256x64.v
+CHECK_SIM := $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify
+
+TOP_NETLIST := $(shell test build/rot_top/final.v -nt build/rot_top/place.odb && echo build/rot_top/final.v \
+	|| echo $(CHECK_DIR)/rot_top_place.v)
+SCAN_NETLISTS_rot_lane ?= build/rot_lane/final.v
+SCAN_NETLISTS_rot_buffer ?= build/rot_buffer/final.v
+SCAN_NETLISTS_rot_top ?= $(TOP_NETLIST) build/rot_lane/final.v build/rot_buffer/final.v
+
+# The placed netlist is written from the database as it stands: the check never runs a layout stage.
+$(CHECK_DIR)/rot_top_place.v: FORCE_CHECK
+	@mkdir -p $(CHECK_DIR)
+	test -f build/rot_top/place.odb
+	CHECK_DB=build/rot_top/place.odb CHECK_NETLIST=$@ $(PNR) -log $(CHECK_DIR)/rot_top_place.log \
+		scripts/write_netlist.tcl
+
+FORCE_CHECK:
+
+define scan_sim_rule
+scan-sim-$(1): $(filter $(CHECK_DIR)/%,$(SCAN_NETLISTS_$(1)))
+	@rm -rf $(CHECK_DIR)/scan_$(1) && mkdir -p $(CHECK_DIR)/scan_$(1)
+	python3 scripts/scan_trace.py --top $(1) $(addprefix --lib ,$(SYNTH_CELL_LIBS)) --out $(CHECK_DIR)/scan_$(1) \
+		$(SCAN_NETLISTS_$(1))
+	$(CHECK_SIM) -f $(CHECK_DIR)/scan_$(1)/netlist.f $(CHECK_MACRO_MODELS) -I $(CHECK_DIR)/scan_$(1) tb/scan/scan_tb.sv \
+		--top scan_tb > $(CHECK_DIR)/scan_$(1)/sim.log 2>&1; status=$$$$?; \
+	grep -E '^(chain|SCAN)' $(CHECK_DIR)/scan_$(1)/sim.log; \
+	test $$$$status -eq 0 && grep -q '^SCAN PASS' $(CHECK_DIR)/scan_$(1)/sim.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_sim_rule,$(level))))
+
+scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
+
+.PHONY: FORCE_CHECK scan-sim $(foreach level,$(LEVELS),scan-sim-$(level))
