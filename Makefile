@@ -10,8 +10,8 @@ include tools/sim.mk
 -include flow/flat.mk
 
 # TESTS
-# The README's test command, run by CI: the model, the sign-off command's function checks on every level, the
-# bench with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
+# The README's test command, run by CI: the model, the sign-off command's function checks on every level with
+# coverage at the top, the bench with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
 # equivalence of that netlist, early sign-off of every level, and the mutants of the top-level bench.
 test: test-model check-overrides test-function test-assertions test-latency layout-ci equiv-rot_lane early test-mutants
 
@@ -20,15 +20,21 @@ test-model:
 
 test-function: $(foreach level,$(LEVELS),function-$(level))
 
+# The top's bench reaches every module, so coverage is judged there.
+FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS_rot_top := lock,design,bench,coverage
+
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_function/$*
+	signoff run signoff/$*.toml --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) --out build/signoff_function/$*
 
 # Stands in for the design check's parameter item, which reads a module's own header as an override.
 check-overrides:
 	scripts/check_overrides.sh .
 
+# The buffer's own mutants count the bank latency bench beside the top's.
 test-mutants:
-	signoff run signoff/rot_top.toml --only mutants --out build/signoff_mutants
+	signoff run signoff/rot_top.toml --only mutants --out build/signoff_mutants/rot_top
+	signoff run signoff/rot_buffer.toml --only mutants --out build/signoff_mutants/rot_buffer
 
 .PHONY: test test-model test-function test-mutants check-overrides
 
