@@ -73,8 +73,9 @@ report_clock_arrivals tree
 
 # BALANCE
 # A partition's registers must see the clock within the skew limit of the top's registers at both corners. A
-# partition that is early gets delay buffers ahead of its pin, one at a time. Where a partition is late, the top's
-# own tree gets them at its root instead.
+# partition that is early gets delay buffers ahead of its pin, one at a time, until it lies within half a buffer's
+# delay of the top. Only where a partition is later than that does the top's own tree get them at its root, since
+# every ps of insertion that the branches don't share costs setup and hold under the derates.
 proc add_delay {net_iterm name} {
     # Puts a delay buffer right before the given input pin, on the net that feeds it.
     set net [$net_iterm getNet]
@@ -98,7 +99,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set top [dict get $arrivals top]
     set partition_arrivals [dict remove $arrivals top ports]
     set latest [tcl::mathfunc::max {*}[dict values $partition_arrivals]]
-    if {$latest - $top > $balance_tolerance} {
+    if {$latest - $top > max($balance_tolerance, $step / 2)} {
         foreach iterm $tree_root_pins {
             add_delay $iterm tree_delay_$delay_index
             incr delay_index
