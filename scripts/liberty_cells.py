@@ -1,6 +1,6 @@
 import gzip
+import os
 import re
-import sys
 
 GROUP = re.compile(r"^\s*(cell|pin|ff|latch|statetable)\s*\(([^)]*)\)")
 ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
@@ -112,6 +112,38 @@ def write_models(cells, names, path):
     return missing
 
 
+def write_sim_sources(out_dir, netlists, modules, cells, used):
+    import netlist
+
+    missing = write_models(cells, used, os.path.join(out_dir, "cells.v"))
+    sources = [os.path.join(out_dir, "cells.v")]
+    for path in netlists:
+        level = os.path.basename(os.path.dirname(os.path.abspath(path)))
+        copy = os.path.join(out_dir, f"{level}_{os.path.basename(path)}")
+        with open(path) as source, open(copy, "w") as out:
+            out.write(netlist.strip_physical(source.read()))
+        sources.append(copy)
+    with open(os.path.join(out_dir, "netlist.f"), "w") as out:
+        out.write("".join(f"{os.path.abspath(source)}\n" for source in sources))
+    return [name for name in missing if name not in modules]
+
+
+# Models of the cells that the netlists and the named extra cells use, and copies of the netlists without fill
+# and taps, listed for the simulator.
 if __name__ == "__main__":
-    cells = read_liberty(sys.argv[2:])
-    write_models(cells, cells.keys(), sys.argv[1])
+    import argparse
+    import netlist
+
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--cell", action="append", default=[])
+    parser.add_argument("--out", required=True)
+    parser.add_argument("netlists", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    modules = netlist.read_modules(args.netlists)
+    used = {cell for module in modules.values() for cell, _, _ in module.instances if cell not in modules}
+    used |= set(args.cell)
+    cells = read_liberty(args.lib, used)
+    macros = write_sim_sources(args.out, args.netlists, modules, cells, used)
+    print(f"{len(used) - len(macros)} cell models, macros without one: {', '.join(macros) or 'none'}")

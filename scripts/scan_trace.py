@@ -284,15 +284,4 @@ with open(os.path.join(args.out, "scan_dut.svh"), "w") as out:
 
 # SIMULATION SOURCES
 # Fill and tap cells have no function and are dropped from the copies that the simulator reads.
-missing = liberty_cells.write_models(cells, used, os.path.join(args.out, "cells.v"))
-macros = [name for name in missing if name not in modules]
-with open(os.path.join(args.out, "macros.txt"), "w") as out:
-    out.write("".join(f"{name}\n" for name in macros))
-sources = [os.path.join(args.out, "cells.v")]
-for path in args.netlists:
-    copy = os.path.join(args.out, os.path.basename(os.path.dirname(os.path.abspath(path))) + "_" + os.path.basename(path))
-    with open(path) as source, open(copy, "w") as out:
-        out.write(netlist.strip_physical(source.read()))
-    sources.append(copy)
-with open(os.path.join(args.out, "netlist.f"), "w") as out:
-    out.write("".join(f"{os.path.abspath(source)}\n" for source in sources))
+liberty_cells.write_sim_sources(args.out, args.netlists, modules, cells, used)
