@@ -36,3 +36,35 @@ $(foreach level,$(LEVELS),$(eval $(call scan_sim_rule,$(level))))
 scan-sim: $(foreach level,$(LEVELS),scan-sim-$(level))
 
 .PHONY: FORCE_CHECK scan-sim $(foreach level,$(LEVELS),scan-sim-$(level))
+
+# FOUR-STATE RESET SIMULATION
+# The bench starts rot_top from X, holds both resets for their minimum length and runs idle cycles, a short
+# burst on every lane and ring accesses. It runs on the RTL, and on the RTL with the partitions' final
+# netlists in place of their RTL. xcheck-netlist runs it on the top's own netlist as well.
+XCHECK_RTL ?= $(wildcard rtl/*.v)
+XCHECK_PARTITION_NETLISTS := build/rot_lane/final.v build/rot_buffer/final.v
+xcheck_run = $(CHECK_SIM) $(2) $(CHECK_MACRO_MODELS) tb/scan/xcheck_tb.sv --top xcheck_tb \
+	> $(CHECK_DIR)/xcheck_$(1).log 2>&1; status=$$?; \
+	grep -E '^ |cycles|^XCHECK' $(CHECK_DIR)/xcheck_$(1).log | grep -v 'names an instance'; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck_$(1).log
+xcheck_models = python3 scripts/liberty_cells.py $(addprefix --lib ,$(SYNTH_CELL_LIBS)) \
+	--cell ICGx1_ASAP7_75t_R --out $(CHECK_DIR)/xcheck_$(1) $(2)
+
+xcheck-rtl:
+	@mkdir -p $(CHECK_DIR)
+	$(call xcheck_run,rtl,$(XCHECK_RTL) tb/cells/ICGx1_ASAP7_75t_R.v)
+
+xcheck-partitions:
+	@rm -rf $(CHECK_DIR)/xcheck_partitions && mkdir -p $(CHECK_DIR)/xcheck_partitions
+	$(call xcheck_models,partitions,$(XCHECK_PARTITION_NETLISTS))
+	$(call xcheck_run,partitions,-f $(CHECK_DIR)/xcheck_partitions/netlist.f \
+		$(filter-out rtl/rot_lane.v rtl/rot_buffer.v,$(XCHECK_RTL)))
+
+xcheck-netlist: $(filter $(CHECK_DIR)/%,$(TOP_NETLIST))
+	@rm -rf $(CHECK_DIR)/xcheck_netlist && mkdir -p $(CHECK_DIR)/xcheck_netlist
+	$(call xcheck_models,netlist,$(TOP_NETLIST) $(XCHECK_PARTITION_NETLISTS))
+	$(call xcheck_run,netlist,-f $(CHECK_DIR)/xcheck_netlist/netlist.f)
+
+xcheck: xcheck-rtl xcheck-partitions
+
+.PHONY: xcheck xcheck-rtl xcheck-partitions xcheck-netlist
