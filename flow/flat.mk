@@ -12,15 +12,17 @@ FLAT_REPORT := $(FLAT_DIR)/flat_timing.rpt
 # The top counts as routed when its final netlist, SPEF and DEF exist and none is older than its placement.
 # Before that it is timed from its clock tree stage, which is placed and holds the tree that propagated clocks
 # need, and a top with no current tree stage fails. FLAT_TOP_STAGE=placed times the placed top even when it is
-# routed, and FLAT_TOP_SPEF names another SPEF for the routed top.
+# routed, and FLAT_TOP_SPEF names another SPEF for the routed top, which is then timed as routed. The routed top's files are copied first, so
+# that every session reads the same layout while the top is being rebuilt.
 FLAT_TOP_STAGE ?=
 FLAT_TOP_SPEF ?= build/rot_top/final.spef
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log $(FLAT_DIR)/top_placed.*
+	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log $(FLAT_DIR)/top_*
 	@set -o pipefail; \
 	stage="$(FLAT_TOP_STAGE)"; \
+	if [ -z "$$stage" ] && [ "$(origin FLAT_TOP_SPEF)" != file ]; then stage=routed; fi; \
 	if [ -z "$$stage" ]; then \
 		stage=routed; \
 		for file in build/rot_top/final.v $(FLAT_TOP_SPEF) build/rot_top/final.def; do \
@@ -28,7 +30,12 @@ flat-timing:
 		done; \
 	fi; \
 	if [ "$$stage" = routed ]; then \
-		netlist=build/rot_top/final.v; spef=$(FLAT_TOP_SPEF); def=build/rot_top/final.def; \
+		for file in build/rot_top/final.v $(FLAT_TOP_SPEF) build/rot_top/final.def; do \
+			if [ ! -f $$file ]; then echo "flat: missing $$file"; echo "flat timing: FAIL"; exit 1; fi; \
+		done; \
+		cp build/rot_top/final.v $(FLAT_DIR)/top_routed.v && cp $(FLAT_TOP_SPEF) $(FLAT_DIR)/top_routed.spef && \
+			cp build/rot_top/final.def $(FLAT_DIR)/top_routed.def || exit 1; \
+		netlist=$(FLAT_DIR)/top_routed.v; spef=$(FLAT_DIR)/top_routed.spef; def=$(FLAT_DIR)/top_routed.def; \
 	else \
 		database=build/rot_top/cts.odb; \
 		if [ ! -f $$database ] || [ build/rot_top/place.odb -nt $$database ]; then \

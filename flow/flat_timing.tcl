@@ -136,9 +136,30 @@ foreach master $sram_masters {
 # top's SPEF is read again.
 read_spef $top_spef
 
+# Drivers without parasitics may only be SRAM outputs that drive nothing and full-adder carry outputs, which no
+# level's own SPEF annotates either. Any other shows a SPEF that does not belong to its netlist.
 utl::redirectStringBegin
-report_parasitic_annotation
-set unannotated [lindex [regexp -inline {Found ([0-9]+) unannotated drivers} [utl::redirectStringEnd]] 1]
+report_parasitic_annotation -report_unannotated
+set annotation [utl::redirectStringEnd]
+set unannotated 0
+set stray {}
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    incr unannotated
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set master [get_property [$pin instance] ref_name]
+        if {$master in $sram_masters || ([string match FAx1_* $master] && [string match */CON $name])} {
+            continue
+        }
+    }
+    lappend stray $name
+}
+if {[llength $stray]} {
+    lappend failures "[llength $stray] drivers without parasitics, first [lindex $stray 0]"
+}
 set report [open [file join $out_dir ${mode}_$corner.rpt] w]
 set paths_file [file join $out_dir ${mode}_${corner}_paths.rpt]
 close [open $paths_file w]
@@ -148,7 +169,7 @@ puts $report ""
 puts $report "Top: $top_source ($top_netlist, $top_spef)"
 puts $report "Lanes: $lane_source ($lane_netlist, $lane_spef)"
 puts $report "Buffer: $buffer_source ($buffer_netlist, $buffer_spef)"
-puts $report "Drivers without parasitics: $unannotated (unused SRAM outputs and tie cells)"
+puts $report "Drivers without parasitics: $unannotated, of which [llength $stray] are neither unused SRAM outputs nor full-adder carries"
 
 proc worst_end {side args} {
     lindex [find_timing_paths -path_delay $side {*}$args -sort_by_slack -group_path_count 1 -endpoint_path_count 1] 0
