@@ -1,0 +1,113 @@
+Project checks
+==============
+
+These checks cover what the sign-off command does not: that the scan chains shift, that the design leaves reset
+with no unknown control output, that the channels between partitions stay narrow, and that the SLVT share stays
+under its cap at every level. Each is a make target that exits non-zero on a fault.
+
+=========================  =====================================================  ===========
+target                     what it judges                                         run time
+=========================  =====================================================  ===========
+``scan-sim-rot_lane``      the lane's four chains in its final netlist            about 7 s
+``scan-sim-rot_buffer``    the buffer's two chains in its final netlist           about 6 s
+``scan-sim-rot_top``       all 21 chains of the top, partitions included          about 20 s
+``scan-sim``               the three above
+``xcheck``                 reset from X, on the RTL and with the partitions'      about 6 s
+                           final netlists
+``xcheck-netlist``         the same bench on the top's own netlist                about 9 s
+``check-channels``         plain channels between partitions in the top's DEF     under 1 s
+``check-slvt``             SLVT share of each level's DEF                         about 1 s
+=========================  =====================================================  ===========
+
+Results and logs go to ``build/checks/``. Each target reads the layouts as they stand and never runs a stage of
+the flow.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_trace.py`` reads the level's netlist and, for the top, the partitions' final netlists, which it
+flattens. It reads the cell functions from the slow Liberty files of the three threshold voltages. From each
+``scan_in`` bit it follows the net through buffers and inverters to the scan input of the next scan flop, and
+from that flop's output on, until it reaches a ``scan_out`` bit. This gives each chain's length and inversion
+parity. It traces each chain's clock pins back through the clock tree and clock gates to a top-level port, and
+the scan enable pins to theirs. It also writes Verilog models of the cells used, taken from the Liberty
+functions, and copies of the netlists without fill and tap cells.
+
+The bench, ``tb/scan/scan_tb.sv``, holds ``scan_en`` at 1 and every other input at 0, and runs in four states
+from an unknown start. For each clock in turn, with the other clocks stopped, it shifts a pseudo-random pattern
+into every chain of that clock at the shift period of 10 ns. The pattern is 64 bits longer than the longest
+chain, and each chain gets its own. At every scan output it checks each pattern bit exactly one chain length
+later, inverted where the parity says so. At the top, chains 0 to 19 shift on ``core_clk`` and chain 20 on
+``ring_clk``.
+
+Current lengths are 1,118 flops for each lane chain, 966 and 967 for the buffer's, 3,170 and 3,171 for the top's
+core chains and 132 for its ring chain.
+
+The check fails when:
+
+- A chain is cut, forks, loops, or ends at another ``scan_out`` bit than the one it starts from.
+- A scan flop is on no chain, or a flop without scan is present.
+- A chain's flops have more than one clock, or a clock or scan enable that comes from logic.
+- Any pattern bit arrives wrong, late, early or unknown, as it does when a clock gate's test enable is not on
+  ``scan_en`` or a flop's scan enable does not select the scan input.
+
+It leaves out capture and fault coverage, shift timing (the simulation has no delays), the synchronizer rule on
+chain ends, and the chains' order inside the partitions as seen by a tester.
+
+Four-state reset simulation
+---------------------------
+
+``tb/scan/xcheck_tb.sv`` runs ``rot_top`` in four states from an unknown start. Both resets are low from time
+zero for their minimum lengths (16 core cycles and 4 ring cycles) and released at a falling edge. The bench then
+runs 300 idle core cycles, sends every lane a bad-header packet and a well-formed header with seven beats of
+random code, each as a burst on a lane whose ``s_axis_lane_ready`` bit is high, and makes eight ring accesses
+(reads of ``ID``, ``RING_STATUS``, ``CTRL``, ``BANK_FREE``, ``TILES0``, ``ERRORS0`` and ``TILES3`` and a write of
+``SCRATCH``), with ``m_axis_tready`` random. Input data is unknown whenever its valid is low. The run is 2,400
+core cycles.
+
+``make xcheck`` runs the bench on the RTL, and again with the final netlists of ``rot_lane`` and ``rot_buffer``
+in place of their RTL. ``make xcheck-netlist`` runs it on the top's netlist (the routed one where it is newer
+than the placement, else one written from the placed database) with the partitions' netlists.
+
+The check fails when:
+
+- ``s_axis_tready``, ``s_axis_lane_ready`` or ``m_axis_tvalid`` is not 0 from the 4th to the 16th core edge of
+  the reset.
+- After the reset, ``s_axis_tready``, ``s_axis_lane_ready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+  ``m_axis_tdest`` or ``ring_out_valid`` is X or Z at any edge of its clock.
+- ``m_axis_tdata`` or ``ring_out_data`` is X or Z while its valid is high.
+- ``ID`` or ``CTRL`` does not read its reset value, or the traffic did not run (36 beats in, 8 out, 8 replies).
+
+``scan_out`` is not judged. A register whose clock gate stays shut during reset is found through a counter that
+the ring reads: with a copy of ``rot_clock_gate`` that opens on its enable alone, ``TILES0``, ``ERRORS0`` and
+``TILES3`` read back unknown. The RTL run cannot show a fault that the simulator's treatment of an unknown
+``if`` condition hides, since an unknown condition takes the ``else`` branch. The netlist runs show those.
+
+At present the RTL and partition runs pass, and the top's netlist run fails. With both resets at their minimum
+length from power-up, the core leaves reset before the ring node has cleared its request to the core. The
+request synchronizer in ``rot_core_regs`` then carries an unknown value, the core may take a request that was
+never sent, and ``CTRL`` reads unknown after both resets have ended. With the core reset held until the ring's
+has ended, the same run passes.
+
+Channel widths
+--------------
+
+``scripts/check_channels.py`` reads the top's DEF (the routed one where it is newer than the placement, else the
+placed one) and the partitions' abstracts for their sizes. Two partition instances face each other where their
+extents overlap across a gap, and the gap is a plain channel where no other partition stands in the space
+between the facing edges. The script lists every such channel with its width and length and fails when one is
+wider than 8 um. It also fails when it finds fewer than two partition instances or no channel.
+
+It leaves out gaps that hold a region of standard cells, such as the middle row between the lanes of one side,
+and the distance from partitions to the die edge.
+
+Threshold voltage share
+-----------------------
+
+``scripts/check_slvt.py`` counts the components of each level's DEF by the flavour suffix of their cell (``_L``,
+``_R``, ``_SL``), leaving out fill, tap and decap cells. Macros and partition instances are counted apart. It
+reads each partition's final DEF, or its placed one where there is none yet, and the top's DEF as above. It also
+counts the top with its partitions inside, each partition once for every instance. It fails when any level, or
+the top with its partitions, has more than 25% SLVT cells (``SLVT_MAX_PCT``).
+
+It counts cells, not area or leakage.
