@@ -6,11 +6,11 @@ CHECK_DIR := build/checks
 CHECK_MACRO_MODELS := macros/sram_1r1w_128x64/sram_1r1w_128x64.v macros/fakeram_256x64/fakeram_256x64.v
 CHECK_SIM := $(SIM) --threads $(THREADS) --build-threads $(THREADS) --timescale 1ns/1ps -nospecify
 
-TOP_NETLIST := $(shell test build/rot_top/final.v -nt build/rot_top/place.odb && echo build/rot_top/final.v \
+CHECK_TOP_NETLIST := $(shell test build/rot_top/final.v -nt build/rot_top/place.odb && echo build/rot_top/final.v \
 	|| echo $(CHECK_DIR)/rot_top_place.v)
 SCAN_NETLISTS_rot_lane ?= build/rot_lane/final.v
 SCAN_NETLISTS_rot_buffer ?= build/rot_buffer/final.v
-SCAN_NETLISTS_rot_top ?= $(TOP_NETLIST) build/rot_lane/final.v build/rot_buffer/final.v
+SCAN_NETLISTS_rot_top ?= $(CHECK_TOP_NETLIST) build/rot_lane/final.v build/rot_buffer/final.v
 
 # The placed netlist is written from the database as it stands: the check never runs a layout stage.
 $(CHECK_DIR)/rot_top_place.v: FORCE_CHECK
@@ -60,9 +60,9 @@ xcheck-partitions:
 	$(call xcheck_run,partitions,-f $(CHECK_DIR)/xcheck_partitions/netlist.f \
 		$(filter-out rtl/rot_lane.v rtl/rot_buffer.v,$(XCHECK_RTL)))
 
-xcheck-netlist: $(filter $(CHECK_DIR)/%,$(TOP_NETLIST))
+xcheck-netlist: $(filter $(CHECK_DIR)/%,$(CHECK_TOP_NETLIST))
 	@rm -rf $(CHECK_DIR)/xcheck_netlist && mkdir -p $(CHECK_DIR)/xcheck_netlist
-	$(call xcheck_models,netlist,$(TOP_NETLIST) $(XCHECK_PARTITION_NETLISTS))
+	$(call xcheck_models,netlist,$(CHECK_TOP_NETLIST) $(XCHECK_PARTITION_NETLISTS))
 	$(call xcheck_run,netlist,-f $(CHECK_DIR)/xcheck_netlist/netlist.f)
 
 xcheck: xcheck-rtl xcheck-partitions
