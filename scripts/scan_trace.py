@@ -16,16 +16,7 @@ class Design:
         self.leaves = []
         self.top = modules[top]
         self.flatten(self.top, "", {})
-        self.loads = {}
-        self.drivers = {}
-        for leaf in self.leaves:
-            path, cell, pins = leaf
-            for pin, net in pins.items():
-                direction = cells[cell].pins.get(pin) if cell in cells else None
-                if direction == "input":
-                    self.loads.setdefault(net, []).append((leaf, pin))
-                elif direction == "output":
-                    self.drivers[net] = (leaf, pin)
+        self.resolve()
 
     def find(self, net):
         root = net
@@ -90,8 +81,8 @@ def single_arc(cell):
 
 def evaluate(function, values):
     expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: str(values[match.group(1)]), function)
-    expression = expression.replace("!", " 1^").replace("*", "&").replace("+", "|")
-    return eval(expression) & 1
+    expression = expression.replace("!", " not ").replace("*", " and ").replace("+", " or ")
+    return int(bool(eval(expression)))
 
 
 def scan_flop(cell):
@@ -122,7 +113,6 @@ modules = netlist.read_modules(args.netlists)
 used = {cell for module in modules.values() for cell, _, _ in module.instances if cell not in modules}
 cells = liberty_cells.read_liberty(args.lib, used)
 design = Design(modules, cells, args.top)
-design.resolve()
 top = design.top
 arcs = {name: single_arc(cell) for name, cell in cells.items()}
 flops = {name: scan_flop(cell) for name, cell in cells.items()}
@@ -195,7 +185,8 @@ def next_stops(net, parity):
 scan_in_bits = netlist.port_bits(top, "scan_in")
 chain_count = len(scan_in_bits)
 all_flops = [leaf for leaf in design.leaves if flops.get(leaf[1])]
-plain_flops = [leaf[0] for leaf in design.leaves if leaf[1] in cells and cells[leaf[1]].flops and not flops.get(leaf[1])]
+plain_flops = [leaf[0] for leaf in design.leaves
+               if leaf[1] in cells and cells[leaf[1]].flops and not flops.get(leaf[1])]
 on_chain = set()
 chains = []
 for chain in range(chain_count):
@@ -204,9 +195,9 @@ for chain in range(chain_count):
         stops = next_stops(net, parity)
         if len(stops) != 1:
             where = members[-1][0] if members else f"scan_in[{chain}]"
+            names = [stop[1][0] if stop[0] == "flop" else stop[1] for stop in stops[:4]]
             failures.append(f"chain {chain}: {len(stops)} next stops after {where}"
-                            + (f" ({', '.join(str(stop[1][0] if stop[0] == 'flop' else stop[1]) for stop in stops[:4])})"
-                               if stops else ""))
+                            + (f" ({', '.join(names)})" if names else ""))
             break
         kind, stop, parity = stops[0]
         if kind == "port":
@@ -265,7 +256,8 @@ with open(os.path.join(args.out, "scan_chains.svh"), "w") as out:
         out.write(f"localparam int {label} [CHAINS] = '{{{', '.join(str(chain[key]) for chain in chains)}}};\n")
     out.write(f"localparam int DOMAIN [CHAINS] = "
               f"'{{{', '.join(str(clock_names.index(chain['clock'])) for chain in chains)}}};\n")
-    out.write(f"localparam string CLOCK_NAME [CLOCKS] = '{{{', '.join(chr(34) + n + chr(34) for n in clock_names)}}};\n")
+    quoted = ", ".join(f'"{name}"' for name in clock_names)
+    out.write(f"localparam string CLOCK_NAME [CLOCKS] = '{{{quoted}}};\n")
 
 connections = []
 for port in top.ports:

@@ -98,8 +98,9 @@ module xcheck_tb;
                             core_cycle, s_axis_tready, s_axis_lane_ready, m_axis_tvalid));
         if (core_cycle > CORE_RESET_CYCLES) begin
             if ($isunknown({s_axis_tready, s_axis_lane_ready, m_axis_tvalid, m_axis_tlast, m_axis_tdest}))
-                fault($sformatf("core edge %0d: s_axis_tready %b, s_axis_lane_ready %b, m_axis_tvalid %b, m_axis_tlast %b, m_axis_tdest %b",
-                                core_cycle, s_axis_tready, s_axis_lane_ready, m_axis_tvalid, m_axis_tlast, m_axis_tdest));
+                fault($sformatf("core edge %0d: s_axis_tready %b, s_axis_lane_ready %b, m_axis_tvalid %b, %s",
+                                core_cycle, s_axis_tready, s_axis_lane_ready, m_axis_tvalid,
+                                $sformatf("m_axis_tlast %b, m_axis_tdest %b", m_axis_tlast, m_axis_tdest)));
             if (m_axis_tvalid === 1'b1 && $isunknown(m_axis_tdata))
                 fault($sformatf("core edge %0d: m_axis_tdata %h with m_axis_tvalid", core_cycle, m_axis_tdata));
         end
