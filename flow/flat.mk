@@ -58,10 +58,13 @@ flat-timing:
 				[ ! -f $(FLAT_DIR)/$${mode}_$$corner.rpt ]; then status=1; fi; \
 		done; \
 	done; \
-	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt)) \
-		> $(FLAT_REPORT) 2>/dev/null; \
 	result=PASS; if [ $$status -ne 0 ]; then result=FAIL; fi; \
 	label=routed; if [ $$stage = cts ]; then label="placed, not routed"; fi; \
+	{ echo "Flat timing with the top $$label: $$result"; echo; \
+		grep -h '^flat' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).log)); \
+		for section in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt)); do \
+			echo; echo; cat $$section; \
+		done; } > $(FLAT_REPORT) 2>/dev/null; \
 	echo "flat timing with the top $$label: $$result, see $(FLAT_REPORT)"; \
 	exit $$status
 

@@ -160,11 +160,13 @@ foreach line [split $annotation \n] {
 if {[llength $stray]} {
     lappend failures "[llength $stray] drivers without parasitics, first [lindex $stray 0]"
 }
+
+# REPORT
 set report [open [file join $out_dir ${mode}_$corner.rpt] w]
 set paths_file [file join $out_dir ${mode}_${corner}_paths.rpt]
 close [open $paths_file w]
-set period [expr {$mode eq "func" ? 1176.0 : 10000.0}]
-puts $report "Flat timing, mode $mode, corner $corner, core period $period ps"
+set period [get_property [get_clocks core_clk] period]
+puts $report [format "Flat timing, mode %s, corner %s, core period %.0f ps" $mode $corner $period]
 puts $report ""
 puts $report "Top: $top_source ($top_netlist, $top_spef)"
 puts $report "Lanes: $lane_source ($lane_netlist, $lane_spef)"
@@ -226,13 +228,9 @@ foreach lane $lanes {
         foreach {side value} [list setup $setup hold $hold] {
             if {$value eq ""} {
                 lappend failures "$lane/$port has no $side path"
-            }
-            check "$lane/$port $side" $value
-        }
-        foreach {side value} [list setup $setup hold $hold] {
-            if {$value eq ""} {
                 continue
             }
+            check "$lane/$port $side" $value
             set key [list $lane $direction $side]
             if {![dict exists $worst $key] || $value < [lindex [dict get $worst $key] 0]} {
                 dict set worst $key [list $value $pins]
@@ -307,7 +305,10 @@ set lane_lines [def_lines $lane_def PINS]
 set buffer_lines [def_lines $buffer_def COMPONENTS]
 set lane_size [die_size $lane_lines]
 set buffer_size [die_size $buffer_lines]
-set bank_size {16720 42000}
+set bank_lef [open [require [file join $platform_dir lef fakeram_256x64.lef]]]
+regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} [read $bank_lef] -> bank_width bank_height
+close $bank_lef
+set bank_size [list [expr {round($bank_width * 1000)}] [expr {round($bank_height * 1000)}]]
 set placements {}
 foreach line $top_lines {
     if {[regexp {^\s*- (\S+) (rot_lane|rot_buffer) \+ (?:FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) (\S+)} $line -> name master x y orient]} {
