@@ -48,11 +48,12 @@ The check fails when:
 - A chain is cut, forks, loops, or ends at another ``scan_out`` bit than the one it starts from.
 - A scan flop is on no chain, or a flop without scan is present.
 - A chain's flops have more than one clock, or a clock or scan enable that comes from logic.
+- A synchronizer's stages are apart or out of stage order in their chain, or end it.
 - Any pattern bit arrives wrong, late, early or unknown, as it does when a clock gate's test enable is not on
   ``scan_en`` or a flop's scan enable does not select the scan input.
 
-It leaves out capture and fault coverage, shift timing (the simulation has no delays), the synchronizer rule on
-chain ends, and the chains' order inside the partitions as seen by a tester.
+It leaves out capture and fault coverage, shift timing (the simulation has no delays), and the order of the
+chains' flops as a tester would need it.
 
 Four-state reset simulation
 ---------------------------

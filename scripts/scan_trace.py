@@ -222,8 +222,27 @@ for chain in range(chain_count):
     if len(enables) != 1 or enables[0] not in input_roots.values():
         failures.append(f"chain {chain}: scan enable from {', '.join(enables) or 'nothing'}")
     chains.append({"chain": chain, "length": len(members), "parity": parity, "clock": clocks[0],
-                   "enable": enables[0], "first": members[0][0] if members else "-",
+                   "enable": enables[0], "members": [leaf[0] for leaf in members],
+                   "first": members[0][0] if members else "-",
                    "last": members[-1][0] if members else "-"})
+
+# SYNCHRONIZERS
+# A synchronizer's stages follow each other in stage order and never end a chain.
+synchronizers = 0
+for chain in chains:
+    stages = {}
+    for position, path in enumerate(chain["members"]):
+        match = re.search(r"^(.*sync[^./]*)\.stage\[(\d+)\]", path)
+        if match:
+            stages.setdefault(match.group(1), []).append((int(match.group(2)), position))
+    for prefix, found in stages.items():
+        order = [stage for stage, _ in sorted(found, key=lambda item: item[1])]
+        positions = sorted(position for _, position in found)
+        if order != sorted(order) or positions[-1] - positions[0] != len(positions) - 1:
+            failures.append(f"chain {chain['chain']}: stages of {prefix} apart or out of order")
+        if positions[-1] == len(chain["members"]) - 1:
+            failures.append(f"chain {chain['chain']} ends on synchronizer {prefix}")
+    synchronizers += len(stages)
 
 orphans = [leaf[0] for leaf in all_flops if leaf[0] not in on_chain]
 if orphans:
@@ -237,7 +256,7 @@ with open(os.path.join(args.out, "chains.rpt"), "w") as report:
     for chain in chains:
         report.write(f"{chain['chain']:>5} {chain['clock']:<10} {chain['length']:>6} {chain['parity']:>6}  "
                      f"{chain['first']} / {chain['last']}\n")
-    report.write(f"{len(all_flops)} scan flops, {len(on_chain)} on chains\n")
+    report.write(f"{len(all_flops)} scan flops, {len(on_chain)} on chains, {synchronizers} synchronizers\n")
     for failure in failures:
         report.write(f"FAIL {failure}\n")
 print(open(os.path.join(args.out, "chains.rpt")).read(), end="")
