@@ -68,3 +68,8 @@ xcheck-netlist: $(filter $(CHECK_DIR)/%,$(CHECK_TOP_NETLIST))
 xcheck: xcheck-rtl xcheck-partitions
 
 .PHONY: xcheck xcheck-rtl xcheck-partitions xcheck-netlist
+
+# ALL PROJECT CHECKS
+checks: scan-sim xcheck check-channels check-slvt
+
+.PHONY: checks
