@@ -17,6 +17,7 @@ target                     what it judges                                       
 ``xcheck-netlist``         the same bench on the top's own netlist                about 9 s
 ``check-channels``         plain channels between partitions in the top's DEF     under 1 s
 ``check-slvt``             SLVT share of each level's DEF                         about 1 s
+``checks``                 all of the above but ``xcheck-netlist``                about 40 s
 =========================  =====================================================  ===========
 
 Results and logs go to ``build/checks/``. Each target reads the layouts as they stand and never runs a stage of
