@@ -32,7 +32,9 @@ flattens. It reads the cell functions from the slow Liberty files of the three t
 from that flop's output on, until it reaches a ``scan_out`` bit. This gives each chain's length and inversion
 parity. It traces each chain's clock pins back through the clock tree and clock gates to a top-level port, and
 the scan enable pins to theirs. It also writes Verilog models of the cells used, taken from the Liberty
-functions, and copies of the netlists without fill and tap cells.
+functions, and copies of the netlists without fill and tap cells. In these models a flop whose clock rises from
+or to an unknown level takes X wherever its next state differs from its state, so that a clock that is
+unknown during reset does not pass for a real edge.
 
 The bench, ``tb/scan/scan_tb.sv``, holds ``scan_en`` at 1 and every other input at 0, and runs in four states
 from an unknown start. For each clock in turn, with the other clocks stopped, it shifts a pseudo-random pattern
@@ -83,7 +85,9 @@ The check fails when:
 ``scan_out`` is not judged. A register whose clock gate stays shut during reset is found through a counter that
 the ring reads: with a copy of ``rot_clock_gate`` that opens on its enable alone, ``TILES0``, ``ERRORS0`` and
 ``TILES3`` read back unknown. The RTL run cannot show a fault that the simulator's treatment of an unknown
-``if`` condition hides, since an unknown condition takes the ``else`` branch. The netlist runs show those.
+``if`` condition or an unknown clock edge hides, since an unknown condition takes the ``else`` branch and a
+rise to an unknown level counts as an edge there. The netlist runs show those in the partitions and, with
+``xcheck-netlist``, in the top.
 
 At present the RTL and partition runs pass, and the top's netlist run fails. With both resets at their minimum
 length from power-up, the core leaves reset before the ring node has cleared its request to the core. The

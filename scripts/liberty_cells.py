@@ -87,14 +87,24 @@ def model(cell):
                   f"  assign {cell.gate_pins['out']} = {clock} & open;", "endmodule", ""]
         return "\n".join(lines)
 
+    # Flop: a clock edge from or to an unknown level loads X wherever the next state differs from the state, so
+    # that a clock that is unknown during reset does not pass for a real edge.
     for flop in cell.flops:
         state, inverse = flop["states"]
         clocked_on = flop["clocked_on"].strip()
-        edge = "negedge" if clocked_on.startswith("!") else "posedge"
+        clock = clocked_on.lstrip("!")
+        before, after = ("1'b1", "1'b0") if clocked_on.startswith("!") else ("1'b0", "1'b1")
         if "clear" in flop or "preset" in flop:
             raise ValueError(f"{cell.name}: flops with clear or preset are not modelled")
-        lines += [f"  reg {state};", f"  wire {inverse} = ~{state};",
-                  f"  always @({edge} {clocked_on.lstrip('!')}) {state} <= {verilog_expression(flop['next_state'])};"]
+        lines += [f"  reg {state};", "  reg clock_was;", f"  wire {inverse} = ~{state};",
+                  f"  wire next_state = {verilog_expression(flop['next_state'])};",
+                  f"  always @({clock}) begin",
+                  f"    if (clock_was === {before} && {clock} === {after})",
+                  f"      {state} <= next_state;",
+                  f"    else if (clock_was !== {after} && {clock} !== {before} && clock_was !== {clock})",
+                  f"      {state} <= {state} === next_state ? {state} : 1'bx;",
+                  f"    clock_was = {clock};",
+                  "  end"]
     for pin in outputs:
         if pin not in cell.functions:
             raise ValueError(f"{cell.name}: output {pin} has no function")

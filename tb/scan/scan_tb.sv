@@ -17,7 +17,7 @@ module scan_tb;
     localparam int PATTERN = longest(-1) + 64;
     localparam int CYCLES = PATTERN + longest(-1);
 
-    reg [CLOCKS-1:0] clock = '0;
+    reg [CLOCKS-1:0] clock = 'x;
     reg scan_en = 1'b0;
     reg [CHAINS-1:0] scan_in = '0;
     wire [CHAINS-1:0] scan_out;
@@ -67,7 +67,10 @@ module scan_tb;
 
     initial begin
         automatic int failed = 0;
+        // The clocks fall from unknown to 0 as shift mode starts, so that every flop sees a known level before
+        // its first rising edge.
         #1 scan_en = 1'b1;
+        clock = '0;
         for (int domain = 0; domain < CLOCKS; domain++)
             shift(domain);
 

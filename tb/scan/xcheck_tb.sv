@@ -11,8 +11,8 @@ module xcheck_tb;
     localparam int IDLE_CYCLES = 300;
     localparam int RUN_CYCLES = 2400;
 
-    reg          core_clk = 1'b0;
-    reg          ring_clk = 1'b0;
+    reg          core_clk = 1'bx;
+    reg          ring_clk = 1'bx;
     reg          core_rst_n = 1'b0;
     reg          ring_rst_n = 1'b0;
     reg  [63:0]  s_axis_tdata = 64'bx;
@@ -57,8 +57,17 @@ module xcheck_tb;
         .scan_out          (scan_out)
     );
 
-    always #CORE_HALF core_clk = ~core_clk;
-    initial #RING_OFFSET forever #RING_HALF ring_clk = ~ring_clk;
+    // CLOCKS
+    // Both start unknown and fall to 0 before their first rising edge, as a clock that starts to run does.
+    initial begin
+        #0.1 core_clk = 1'b0;
+        #(CORE_HALF - 0.1) forever #CORE_HALF core_clk = ~core_clk;
+    end
+
+    initial begin
+        #0.1 ring_clk = 1'b0;
+        #(RING_OFFSET - 0.1) forever #RING_HALF ring_clk = ~ring_clk;
+    end
 
     int core_cycle = 0;
     int ring_cycle = 0;
