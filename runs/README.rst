@@ -78,3 +78,23 @@ file.
      - 368
      - n/a
      - die 331.99 x 166.00 um
+   * - partition sign-off
+     - 35d9c14
+     - rot_lane
+     - GDS, sign-off OPEN
+     - +67.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - core 6,300.9
+   * - partition sign-off
+     - 35d9c14
+     - rot_buffer
+     - GDS, sign-off OPEN
+     - +136.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - core 12,910

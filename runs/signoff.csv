@@ -1,0 +1,29 @@
+name,figure,value
+rot_buffer,bench_tile_interval_cycles,8202
+rot_buffer,bench_tile_pixels,16384
+rot_buffer,cell_area_um2,1546.09
+rot_buffer,core_area_um2,12909.9
+rot_buffer,die_area_um2,13465.4
+rot_buffer,excepted_endpoints,0
+rot_buffer,exceptions,2
+rot_buffer,hold_slack_ns,0.011628
+rot_buffer,period_ns,1.176
+rot_buffer,power_mw,52.4124
+rot_buffer,setup_slack_ns,0.136763
+rot_buffer,synth_cells,6774
+rot_buffer,timed_endpoints,9528
+rot_buffer,wire_length_um,131282
+rot_lane,bench_tile_interval_cycles,8202
+rot_lane,bench_tile_pixels,16384
+rot_lane,cell_area_um2,2741.45
+rot_lane,core_area_um2,6300.89
+rot_lane,die_area_um2,6735.96
+rot_lane,excepted_endpoints,0
+rot_lane,exceptions,2
+rot_lane,hold_slack_ns,0.008871
+rot_lane,period_ns,1.176
+rot_lane,power_mw,10.989
+rot_lane,setup_slack_ns,0.067286
+rot_lane,synth_cells,13872
+rot_lane,timed_endpoints,18636
+rot_lane,wire_length_um,69766.7
