@@ -244,6 +244,10 @@ after ring reset    Words on ``ring_in`` are taken from the 4th rising edge of `
                     synchronizer, at most 3 ring cycles.
 ==================  ==========================================================================================
 
+At power-up both resets are asserted together, and ``core_rst_n`` is released no earlier than ``ring_rst_n``.
+Until the ring reset has acted, the ring node's request to the core is undefined, and a core already out of reset
+could take it as an access. A reset of either domain alone, later, needs no such order.
+
 A core reset abandons every open packet on both streams. The page DMA and the head formatter are reset by the
 same ``core_rst_n``, and after it the first beat for each ``s_axis_tdest`` and each ``m_axis_tdest`` is a header.
 A ring access to a core register while the core is in reset is never acknowledged and is answered after 16 ring

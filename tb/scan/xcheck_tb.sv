@@ -83,13 +83,18 @@ module xcheck_tb;
     endtask
 
     // RESETS
-    // Both pins are low from time zero, for the minimum length each, and released at a falling edge.
+    // Both pins are low from time zero, for the minimum length each, and released at a falling edge. At power-up
+    // the core reset is released no earlier than the ring reset, as the interface requires, so that the ring
+    // node's request to the core is defined before the core can answer it.
+    int core_release_cycle = 1 << 30;
+
     always @(posedge core_clk) core_cycle++;
     always @(posedge ring_clk) ring_cycle++;
 
     initial begin
-        wait (core_cycle == CORE_RESET_CYCLES);
+        wait (core_cycle >= CORE_RESET_CYCLES && ring_rst_n === 1'b1);
         @(negedge core_clk) core_rst_n = 1'b1;
+        core_release_cycle = core_cycle;
     end
 
     initial begin
@@ -101,11 +106,11 @@ module xcheck_tb;
     // Read half a cycle after each rising edge. The stream ports are closed from the fourth edge of the reset,
     // and once it has ended no control output is unknown and no valid beat carries unknown data.
     always @(negedge core_clk) begin
-        if (core_cycle >= CLOSED_AFTER && core_cycle <= CORE_RESET_CYCLES
+        if (core_cycle >= CLOSED_AFTER && core_cycle <= core_release_cycle
                 && (s_axis_tready !== 1'b0 || s_axis_lane_ready !== 4'b0 || m_axis_tvalid !== 1'b0))
             fault($sformatf("core edge %0d in reset: s_axis_tready %b, s_axis_lane_ready %b, m_axis_tvalid %b",
                             core_cycle, s_axis_tready, s_axis_lane_ready, m_axis_tvalid));
-        if (core_cycle > CORE_RESET_CYCLES) begin
+        if (core_cycle > core_release_cycle) begin
             if ($isunknown({s_axis_tready, s_axis_lane_ready, m_axis_tvalid, m_axis_tlast, m_axis_tdest}))
                 fault($sformatf("core edge %0d: s_axis_tready %b, s_axis_lane_ready %b, m_axis_tvalid %b, %s",
                                 core_cycle, s_axis_tready, s_axis_lane_ready, m_axis_tvalid,
@@ -152,7 +157,7 @@ module xcheck_tb;
 
     initial begin
         logic [63:0] beats [$];
-        wait (core_rst_n && core_cycle >= CORE_RESET_CYCLES + IDLE_CYCLES);
+        wait (core_rst_n && core_cycle >= core_release_cycle + IDLE_CYCLES);
         for (int lane = 0; lane < 4; lane++) begin
             beats = '{{8'h00, 40'h0, 2'(lane), 16'h0E00 + 16'(lane)}};
             send_burst(lane, beats);
@@ -168,7 +173,7 @@ module xcheck_tb;
     // OUTPUT STREAM
     // A beat counts as taken when valid and ready stand together ahead of a rising edge.
     always @(negedge core_clk) begin
-        m_axis_tready = core_cycle > CORE_RESET_CYCLES + IDLE_CYCLES && ($urandom % 4 != 0);
+        m_axis_tready = core_cycle > core_release_cycle + IDLE_CYCLES && ($urandom % 4 != 0);
         if (m_axis_tvalid === 1'b1 && m_axis_tready)
             m_beats++;
     end
