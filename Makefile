@@ -3,6 +3,7 @@ LEVELS := rot_lane rot_buffer rot_top
 
 include tools/tools.mk
 include tools/sim.mk
+-include tools/checks.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/top_backend.mk
