@@ -146,7 +146,7 @@ if {[dict size $plan]} {
                 lassign [$pin getAvgXY] found x y
                 set master [$db findMaster $delay_buffer]
                 set buffer [odb::dbInst_create $block $master ${name}_clock_delay_eco_$index]
-                set out_net [odb::dbNet_create $block ${name}_clock_delay_eco_$index]
+                set out_net [odb::dbNet_create $block ${name}_clock_delay_eco_${index}_out]
                 $out_net setSigType CLOCK
                 $pin disconnect
                 [$buffer findITerm A] connect $in_net

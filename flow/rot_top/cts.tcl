@@ -81,7 +81,7 @@ proc add_delay {net_iterm name} {
     set net [$net_iterm getNet]
     lassign [$net_iterm getAvgXY] found x y
     set buffer [place_buffer $::delay_buffer $name $x $y]
-    set out [net_named $name]
+    set out [net_named ${name}_out]
     $net_iterm disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out

@@ -50,7 +50,7 @@ proc tree_buffer {master_name name points} {
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
     set inst [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     [$inst findITerm Y] connect $net
     foreach point $points {
         [lindex $point 2] connect $net
