@@ -821,13 +821,14 @@ module rot_tb;
     ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS 7 ring edges after ring reset");
   endtask
 
+  // At power-up the core reset ends no earlier than the ring reset.
   task automatic power_up();
-    wait_core(40);
+    wait_ring(4);
+    ring_reset_release(REG_ID, 16'h5254, "power-up ID");
     core_reset_release();
     wait_core_ready();
-    wait_ring(2);
-    ring_reset_release(REG_ID, 16'h5254, "power-up ID");
-    status_after_ring_reset();
+    wait_ring(4);
+    ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS after power-up");
     ring_read(REG_BANK_FREE, 16'h00FF, "power-up BANK_FREE");
   endtask
 
