@@ -148,9 +148,10 @@ set balance_eco_limit 3
 set delay_flavours {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 
 # REPAIR
-# Setup keeps a margin for extraction, and hold one for the fast corner's extracted wires.
+# Setup keeps a margin for extraction. Hold keeps one for the fast corner's extracted wires, which read a scan hop
+# 12 ps shorter than the global routes did and left it 1 ps short at sign-off with a margin of 12.
 set setup_margin 20
-set hold_margin 12
+set hold_margin 20
 
 # ROUTING
 # Fillers of each threshold voltage, so that every gap takes the implant of its neighbours.
