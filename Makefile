@@ -39,6 +39,19 @@ test-mutants:
 
 .PHONY: test test-model test-function test-mutants check-overrides
 
+# SIGN-OFF
+# Every level from the sources to GDS, a whole sign-off run of each, one at a time and the partitions first, then
+# the project's own checks and flat timing. It runs outside CI; its failures are the next work.
+signoff:
+	$(MAKE) gds-rot_lane gds-rot_buffer final-views
+	$(MAKE) signoff-rot_lane
+	$(MAKE) signoff-rot_buffer
+	$(MAKE) gds-rot_top
+	$(MAKE) signoff-rot_top
+	$(MAKE) checks xcheck-netlist flat-timing
+
+.PHONY: signoff
+
 # PICTURES FOR THE DOCUMENTS
 # Copies of the layout pictures, scaled down for the repository.
 DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \

@@ -10,51 +10,54 @@ eight tile banks with the crossbars and the rotation).
 ![rot_lane after routing](doc/images/rot_lane_final.png)
 
 The routed lane partition: the decoder's context SRAM at the west end beside the stream pins, the encoder's at the
-east end beside the buffer port (run `partition back end`, commit in the table below).
+east end beside the buffer port (partition sign-off run, commit 35d9c14).
 
-**Status: not signed off.** The two partitions are routed and pass every timing, layout, DRC and LVS check of the
-sign-off command, but each still has open items (listed below and in `signoff/pending`). The top level is placed
-with abstracts of the partitions and is not routed yet.
+**Status: not signed off.** Both partitions are routed and end their whole sign-off runs SIGNOFF OPEN: every check
+passes except one design item that the sign-off command misreads (see below). The top level is routed with the
+partitions' GDS merged; its whole sign-off run is recorded in `runs/`, and its open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles | bench `workload`, commit 7d2a079 |
-| bank read latency, request register to data register | at most 8 cycles, equal for every bank and lane | 6 cycles for all 32 lane/bank pairs | latency bench, commit a956e74 |
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns | lane +67 ps, buffer +137 ps setup after routing (estimate: typical-only SRAM views) | partition back end, commit ea1bf13 |
-| hold at SS and FF, 8 ps uncertainty | 0 ps | lane +8.9 ps, buffer +11.6 ps at FF (estimate) | partition back end, commit ea1bf13 |
-| placed timing of both partitions | WNS no worse than -59 ps | lane 0 (worst +83 ps), buffer 0 (worst +95 ps) | partition placement, commit 233cabd |
-| utilization of each partition | 56% | lane 56.4%, buffer 55.7% after routing | partition back end, commit ea1bf13 |
-| plain channels between partitions | at most 8 um | 7.992 um between lanes, 5.40 um above and below the buffer | top placement, commit a956e74 |
-| SLVT share | at most 25% of cells at every level | lane 0.4%, buffer 0.0%, top 0.1% at synthesis | first synthesis, commit 233cabd |
-| routing layers | lane M5, buffer M6, top M7 | held by the floorplan check and sign-off's routing check | partition back end |
-| static IR drop | 3% a rail (2.0% top, 1.0% each partition) | lane 0.24%, buffer 0.37% (estimate: SRAM allowances added); top not measured | partition back end, commit ea1bf13 |
-| cells as placed | about 111,000 | 74,216 at synthesis before scan, tree and repair | first synthesis, commit 233cabd |
-| sign-off | SIGNOFF PASS at every level | not reached | see below |
+| engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles | bench `workload`, 7d2a079 |
+| bank read latency, request register to data register | at most 8 cycles, equal for every bank and lane | 6 cycles for all 32 lane/bank pairs in the bench; 6 cycles at the farthest bank in flat timing | latency bench, a956e74; flat timing, 031b39b |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns | setup slack lane +67.3 ps, buffer +136.8 ps; flat across both levels +28.7 ps (estimate) | partition sign-off, 35d9c14; flat timing, 031b39b |
+| hold at SS and FF, 8 ps uncertainty | no negative slack | lane +8.9 ps, buffer +11.6 ps at FF; lane-buffer ports at least +67.5 ps flat at FF (estimate) | partition sign-off, 35d9c14; flat timing, 031b39b |
+| partition port hold budget (design review R4) | partition clock arrivals within 20 ps | within 7.6 ps at SS and 5.8 ps at FF | flat timing, 031b39b |
+| placed timing of both partitions | WNS no worse than -59 ps | 0 on both (worst +83.1 and +94.9 ps) | partition placement, 233cabd |
+| utilization of each partition | 56% | lane 56.4%, buffer 55.7% | partition sign-off, 35d9c14 |
+| plain channels between partitions | at most 8 um | 7.992 um between the lanes, 5.40 um above and below the buffer | top placement, a956e74 |
+| SLVT share | at most 25% of cells at every level | lane 0.4%, buffer 0.0%, top 0.1% at synthesis | first synthesis, 233cabd |
+| routing layers | lane M5, buffer M6, top M7 | held by the routing check at sign-off | partition sign-off, 35d9c14 |
+| static IR drop | 3% a rail: 2.0% top grid, 1.0% each partition | lane 0.24%, buffer 0.37% (estimate, with the SRAM allowances) | partition sign-off, 35d9c14 |
+| cells as placed | about 111,000 | 74,216 at synthesis, before scan, tree and repair | first synthesis, 233cabd |
+| sign-off | SIGNOFF PASS at every level | lane OPEN, buffer OPEN, top see `runs/` | partition sign-off, 35d9c14 |
 
 Figures that rest on the SRAMs' typical-only views (timing of paths through them, power, IR drop) are estimates.
-Records of the runs are in `runs/`, with the table of all runs in `runs/README.rst`.
+The records of the runs are in `runs/`, with the table of all runs in `runs/README.rst`.
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and the design review table
+- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and design review table
   (`doc/design_review.rst`).
-- Reference model (`model/`), passing the coder test sequence of ITU-T T.88, Annex H.2, and the test vectors it
-  writes (`tests/cases/`).
-- RTL of every unit at full size, `TILE_W` = 128, and the top-level testbench: ten runs, all passing on the RTL
-  through the sign-off command, with coverage above 98% of lines and branches.
-- Synthesis, floorplan, power grid, scan insertion and placement of every level; routing, GDS and the sign-off
-  command's timing, layout, DRC and LVS checks of both partitions.
+- Reference model (`model/`), which passes the coder test sequence of ITU-T T.88, Annex H.2, and the test
+  vectors it writes (`tests/cases/`).
+- RTL of every unit at full size with `TILE_W` = 128, and the top-level testbench: ten runs, all passing through
+  the sign-off command, with coverage of 99.2% of lines and 98.6% of branches at the lane.
+- Synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both partitions, which pass
+  every timing, layout, DRC and LVS check of the sign-off command.
+- Flat timing across both levels, the scan shift simulation of every level's netlist, the four-state reset check,
+  and the channel and SLVT checks (`doc/checks.rst`).
 
 Open:
-- `rot_top` after placement: the scan enable tree misses the functional period in the flow's timing (WNS -945 ps,
-  all of it on `scan_en` paths) and global routing leaves 368 overflows where wires leave the west region. Clock
-  tree, routing, GDS merge and sign-off of the top are not done.
-- Flat timing across the hierarchy, the scan shift simulation, the four-state reset simulation and the checks of
-  channel widths and SLVT share as scripts of their own are not written yet.
-- `signoff/pending` lists each sign-off item that fails, with its figure and cause.
+- The sign-off command's design check reads the module header `module rot_lane #(` as a parameter override of the
+  bench. It is listed in `signoff/pending` as a fault of the command, and `make check-overrides` stands in for it.
+- The buffer's control mutants reach 90% only with the bank latency bench counted; the top-level bench alone gives
+  60%, which is what binds at a release.
+- `rot_top`: see its sign-off record in `runs/` and its rows in `signoff/pending`.
 
 ## Using the repository
 
@@ -62,14 +65,17 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the sign-off command's function checks (lock, design, bench) on every level, the
-testbench with the design's assertions enabled, the bank latency bench, the lane's flow through placement with its
-constraint, macro and supply checks and the floorplan check, equivalence of that placed netlist with the RTL,
-early sign-off of every level, and the mutants of the top-level bench.
+It runs the model's tests, a check that no partition is instantiated with a parameter override, the sign-off
+command's function checks (lock, design, bench) on every level with coverage at the top, the testbench with the
+design's assertions enabled, the bank latency bench, the lane's flow through placement with its constraint, macro
+and supply checks and the floorplan check, equivalence of that placed netlist with the RTL, early sign-off of
+every level, and the mutants of the top and the buffer. A clean clone took about 15 minutes at 4 threads.
 
-Other targets: `make synth-<level>`, `make place-<level>`, `make groute-<level>`, `make layout` (every level
-through global route), `make abstracts`, `make route-<level>` and `make gds-<level>` for the partitions,
-`make signoff-<level>` (a whole sign-off run) and `make pictures`.
+`make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, and then
+the project's own checks and flat timing. Other targets: `make synth-<level>`, `make place-<level>`,
+`make groute-<level>`, `make layout` (every level through global route), `make abstracts`,
+`make route-<level>`, `make gds-<level>`, `make signoff-<level>` (one whole sign-off run), `make checks`
+(`doc/checks.rst`), `make flat-timing` and `make pictures`.
 
 The project needs the machine's sign-off command, `signoff`, which judges every level against the limits in
 `signoff/`. Synthesis, place and route, simulation and equivalence run on the tools named in `tools/README.rst`,
