@@ -1,6 +1,11 @@
 include = "signoff/rot_top.limits.toml"
 design = "design.json"
 
+# Partition views: the routed ones for a whole run; early runs may take the
+# placed ones with -D views=views.
+[vars]
+views = "final_views"
+
 [files]
 synth = "build/rot_top/synth.v"
 def = "build/rot_top/final.def"
@@ -8,15 +13,15 @@ gds = "build/rot_top/final.gds"
 
 [[macro]]
 name = "rot_lane"
-lef = "build/rot_lane/views/rot_lane.lef"
+lef = "build/rot_lane/$views/rot_lane.lef"
 gds = "build/rot_lane/final.gds"
-lib = { slow = "build/rot_lane/views/rot_lane_ss.lib", typical = "build/rot_lane/views/rot_lane_tt.lib", fast = "build/rot_lane/views/rot_lane_ff.lib" }
+lib = { slow = "build/rot_lane/$views/rot_lane_ss.lib", typical = "build/rot_lane/$views/rot_lane_tt.lib", fast = "build/rot_lane/$views/rot_lane_ff.lib" }
 
 [[macro]]
 name = "rot_buffer"
-lef = "build/rot_buffer/views/rot_buffer.lef"
+lef = "build/rot_buffer/$views/rot_buffer.lef"
 gds = "build/rot_buffer/final.gds"
-lib = { slow = "build/rot_buffer/views/rot_buffer_ss.lib", typical = "build/rot_buffer/views/rot_buffer_tt.lib", fast = "build/rot_buffer/views/rot_buffer_ff.lib" }
+lib = { slow = "build/rot_buffer/$views/rot_buffer_ss.lib", typical = "build/rot_buffer/$views/rot_buffer_tt.lib", fast = "build/rot_buffer/$views/rot_buffer_ff.lib" }
 
 [[macro]]
 name = "sram_1r1w_128x64"
@@ -49,6 +54,23 @@ load_ff = 5.0
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous reset pins, each synchronized in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_req", "u_core_regs.ring_ack", "u_core_regs.in_reset"]
+reason = "four-phase request and acknowledge between the ring node and the core registers, and the core's in-reset status, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_write", "u_ring_node.core_wdata", "u_ring_node.core_index"]
+to = ["u_core_regs.cap_write", "u_core_regs.cap_wdata", "u_core_regs.cap_index"]
+reason = "access held on the ring side while the request is high; the core captures it under an enable from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ring_rdata"]
+to = ["u_ring_node.reply"]
+reason = "read value held in the core while the acknowledge is high; the ring node takes it under an enable from the acknowledge synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
