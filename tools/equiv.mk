@@ -54,8 +54,11 @@ EARLY_INPUT_rot_top ?= build/rot_top/synth.v
 EARLY_VIEWS := $(foreach part,rot_lane rot_buffer,build/$(part)/views/$(part).lef \
 	$(foreach corner,ss tt ff,build/$(part)/views/$(part)_$(corner).lib))
 
+# The top's configuration names the routed partition views; early runs read the placed ones.
+EARLY_DEFINES_rot_top := -D views=views
+
 $(addprefix early-,$(EARLY_LEVELS)): early-%: signoff/%.toml signoff/%.limits.toml
-	signoff run signoff/$*.toml -j $(THREADS) --early $(EARLY_INPUT_$*) --out build/signoff_early_$*
+	signoff run signoff/$*.toml -j $(THREADS) $(EARLY_DEFINES_$*) --early $(EARLY_INPUT_$*) --out build/signoff_early_$*
 
 early-rot_lane: $(EARLY_INPUT_rot_lane)
 early-rot_buffer: $(EARLY_INPUT_rot_buffer)
