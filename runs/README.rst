@@ -98,3 +98,23 @@ file.
      - 0
      - 0
      - core 12,910
+   * - top sign-off, run 1
+     - 13634b4
+     - rot_top
+     - GDS, sign-off FAIL (crossings, slack, ir, record)
+     - +39.4
+     - 0
+     - -1.3
+     - 0
+     - 0
+     - die 331.99 x 166.00 um
+   * - top sign-off, run 2
+     - b56d76f
+     - rot_top
+     - GDS, sign-off FAIL (crossings, drc, record)
+     - +59.7
+     - 0
+     - +10.3
+     - 0
+     - 60
+     - die 331.99 x 166.00 um
