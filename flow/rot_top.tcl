@@ -84,11 +84,11 @@ set pin_groups [list \
 set supply_pin_layer M9
 
 # The M7 straps' offset keeps their via stacks clear of the buffer's west corners, where wires turn into the row
-# channels. The buffer draws about half the die's power through its M6 pins, so the M7 straps are twice the width
-# and the M8 and M9 mesh twice as dense as they were, which took the static drop at the buffer from 2.8% (VDD)
-# and 3.4% (VSS) to 0.9% and 1.5%.
+# channels. The buffer draws about half the die's power through its M6 pins, so the M8 and M9 mesh has half the
+# pitch it had and the M7 straps are nearly as wide as M7 may be (0.64 um), which took the static drop at the
+# buffer from 2.8% (VDD) and 3.4% (VSS) to under 1.8%.
 set straps {
-    {M7 1.088 0.096 10.8 2.7}
+    {M7 0.608 0.096 10.8 2.7}
     {M8 1.6 1.0 10.8 5.4}
     {M9 1.6 1.0 10.8 2.7}
 }

@@ -106,6 +106,12 @@ proc clock_arrivals {} {
     return $arrivals
 }
 
+# The partitions aim midway between the top's registers and those of them on port paths, which sign-off holds
+# to the mean.
+proc reference_arrival {arrivals} {
+    expr {([dict get $arrivals top] + [dict get $arrivals ports]) / 2.0}
+}
+
 proc report_clock_arrivals {stage} {
     set arrivals [clock_arrivals]
     set report [open [file join $::report_dir clock_arrivals_$stage.rpt] w]

@@ -42,7 +42,7 @@ foreach partition $partitions {
     for {set count [expr {-[llength $chain]}]} {$count <= $balance_eco_limit} {incr count} {
         set error 0.0
         foreach corner [dict keys $corners] {
-            set offset [expr {[dict get $arrivals $corner $name] - [dict get $arrivals $corner top]}]
+            set offset [expr {[dict get $arrivals $corner $name] - [reference_arrival [dict get $arrivals $corner]]}]
             set error [expr {max($error, abs($offset + $count * [buffer_delay $reference $corner]))}]
         }
         if {$error < $best_error} {
@@ -65,7 +65,7 @@ proc partition_error {partition arrivals} {
         set master [[$partition getMaster] getName]
         set arrival [expr {[pin_arrival [$partition getName]/$::macro_clock_pin $corner] + \
             [partition_insertion $master $view]}]
-        set error [expr {max($error, abs($arrival - [dict get $arrivals $corner top]))}]
+        set error [expr {max($error, abs($arrival - [reference_arrival [dict get $arrivals $corner]]))}]
     }
     return $error
 }

@@ -96,7 +96,7 @@ set step 20.0
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set arrivals [dict get [clock_arrivals] slow]
-    set top [dict get $arrivals top]
+    set top [reference_arrival $arrivals]
     set partition_arrivals [dict remove $arrivals top ports]
     set latest [tcl::mathfunc::max {*}[dict values $partition_arrivals]]
     if {$latest - $top > max($balance_tolerance, $step / 2)} {
