@@ -51,6 +51,12 @@ build/rot_top/final.gds: build/rot_top/final.def flow/rot_top/finish.py $(TOP_PA
 .PRECIOUS: build/rot_top/cts.odb build/rot_top/route.odb build/rot_top/route.spef build/rot_top/final.odb build/rot_top/final.def build/rot_top/final.v \
 	build/rot_top/final.spef build/rot_top/final.gds $(TOP_PARTITION_LEFS)
 
+# PICTURE
+build/rot_top/images/final.png: build/rot_top/final.def flow/image.tcl
+	$(flow_viewer) -log build/rot_top/image_final.log flow/image.tcl
+
+build/rot_top/images/final.png: FLOW_PICTURE = final
+
 # TARGETS
 # Sign-off reads the configuration named by TOP_SIGNOFF, so that a copy can point to other views.
 TOP_SIGNOFF ?= signoff/rot_top.toml
@@ -61,7 +67,7 @@ cts-rot_top: build/rot_top/cts.odb
 route-rot_top: build/rot_top/final.def
 	@cat build/rot_top/reports/clock_arrivals_final.rpt build/rot_top/reports/timing_final.rpt
 
-gds-rot_top: build/rot_top/final.gds ;
+gds-rot_top: build/rot_top/final.gds build/rot_top/images/final.png ;
 
 signoff-rot_top: build/rot_top/final.def build/rot_top/final.gds $(TOP_PARTITION_LEFS)
 	signoff run $(TOP_SIGNOFF) --out build/signoff_rot_top
