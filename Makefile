@@ -55,12 +55,12 @@ signoff:
 # PICTURES FOR THE DOCUMENTS
 # Copies of the layout pictures, scaled down for the repository.
 DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \
-	doc/images/rot_top_place.png
+	doc/images/rot_top_final.png
 
 doc/images/rot_lane_final.png: build/rot_lane/images/final.png
 doc/images/rot_buffer_final.png: build/rot_buffer/images/final.png
 doc/images/rot_buffer_congestion.png: build/rot_buffer/images/groute_congestion.png
-doc/images/rot_top_place.png: build/rot_top/images/place.png
+doc/images/rot_top_final.png: build/rot_top/images/final.png
 
 $(DOC_PICTURES):
 	@mkdir -p doc/images

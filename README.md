@@ -7,10 +7,10 @@ in ASAP7 for 850 MHz at the slow corner, as one top level (`rot_top`) around fou
 each an MQ decoder and encoder with two context SRAMs and strip buffers) and one buffer partition (`rot_buffer`,
 eight tile banks with the crossbars and the rotation).
 
-![rot_lane after routing](doc/images/rot_lane_final.png)
+![rot_top after routing](doc/images/rot_top_final.png)
 
-The routed lane partition: the decoder's context SRAM at the west end beside the stream pins, the encoder's at the
-east end beside the buffer port (partition sign-off run, commit 35d9c14).
+The routed top: four lanes at R0, MY, MX and R180 around the buffer partition, the dispatcher west of it and the
+merger east of it in the middle row (top back end, commit cdd27b4). The routed partitions are in `doc/images/`.
 
 **Status: not signed off.** Both partitions are routed and end their whole sign-off runs SIGNOFF OPEN: every check
 passes except one design item that the sign-off command misreads (see below). The top level is routed with the
