@@ -98,3 +98,12 @@ The tightest spot is at the top centre, where the lanes' ports enter the crossba
 ``doc/images/rot_buffer_congestion.png``.
 
 Not covered by this run: clock tree, hold repair, detailed routing and the SRAMs' clock pins on the register tree.
+
+The floorplan check was seen to fail on bad inputs: a copy of the lane's DEF with one SRAM flipped (macros), with a
+halo removed (keep-outs), with one scan input disconnected (scan), and with the top quarter of its rows removed,
+which shrinks the core:
+
+::
+
+    check utilization  FAIL  73.1% with 2.3 points of tree and hold allowance (placed 70.8%), target 56% +- 1
+    check_floorplan: 1 failed: utilization
