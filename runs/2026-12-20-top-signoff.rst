@@ -68,3 +68,45 @@ two-stage synchronizers, and the held access and read value are qualified by the
 markers come from the widened M7 straps; narrower straps at a closer pitch must replace them. The utilization
 figure of the top (168.6%) counts the partitions' cells over the top's own core and is not a target; the
 partitions' 56% is judged at their level.
+
+Run 3
+-----
+
+After run 2 the M7 straps were narrowed to 0.608 um at a closer pitch and the partitions' clocks balanced midway
+between the top's registers and its port registers (commit cdd27b4). Run 3 is a whole run with ``--record`` on
+that layout, with the crossings listed in the configuration (38 minutes at 4 threads):
+
+::
+
+    PASS  crossings    6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  drc          pending/rule/M7.W.2: nothing fails under the pending row: remove the row
+    OPEN  levels       both partitions' runs say OPEN (listed at the block's level)
+    FAIL  record       pending/*: nothing fails under the pending row rot_top:record: remove the row
+    SIGNOFF FAIL rot_top (not signed off): 27 passed; failed: drc, record; open: levels
+
+Both failures were the two pending rows written after run 2, under which nothing failed any more; they are
+removed, which leaves the top open on ``levels`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 3)
+     - value
+   * - setup slack, func, SS
+     - +54.6 ps
+   * - hold slack, SS / FF
+     - +38.5 / +13.5 ps
+   * - clock latency, skew, port skew, slew
+     - 400 ps, 62.8 ps, 31.8 ps, 36.4 ps
+   * - static IR drop, top grid
+     - 1.93% against 2.0% (estimate, partitions loaded with 10.99 and 52.41 mW)
+   * - power, all levels
+     - 99.5 mW (estimate)
+   * - router violations, DRC
+     - 0, 0
+   * - coverage, mutants (all / control)
+     - 99.1% / 98.4%, 96.7% / 80.0%
+
+The drop margin at the top is thin, 0.07 points, and rests on the SRAM allowances.

@@ -118,3 +118,13 @@ file.
      - 0
      - 60
      - die 331.99 x 166.00 um
+   * - top sign-off, run 3
+     - cdd27b4
+     - rot_top
+     - GDS, sign-off OPEN (levels) once two stale pending rows are removed
+     - +54.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - die 331.99 x 166.00 um
