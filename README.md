@@ -12,10 +12,10 @@ eight tile banks with the crossbars and the rotation).
 The routed top: four lanes at R0, MY, MX and R180 around the buffer partition, the dispatcher west of it and the
 merger east of it in the middle row (top back end, commit cdd27b4). The routed partitions are in `doc/images/`.
 
-**Status: not signed off.** Both partitions are routed and end their whole sign-off runs SIGNOFF OPEN: every check
-passes except one design item that the sign-off command misreads (see below). The top level is routed with the
-partitions' GDS merged; its whole sign-off run is recorded in `runs/`, and its open items stand in
-`signoff/pending`.
+**Status: not signed off.** Every level is routed and has a whole sign-off run recorded in `runs/`. Both
+partitions end SIGNOFF OPEN: every check passes except one design item that the sign-off command misreads (see
+below). The top, with the partitions' GDS merged, passes every check of its last run but `levels`, which stays
+open while the partitions are open.
 
 ## Targets and results
 
@@ -33,7 +33,9 @@ partitions' GDS merged; its whole sign-off run is recorded in `runs/`, and its o
 | routing layers | lane M5, buffer M6, top M7 | held by the routing check at sign-off | partition sign-off, 35d9c14 |
 | static IR drop | 3% a rail: 2.0% top grid, 1.0% each partition | lane 0.24%, buffer 0.37% (estimate, with the SRAM allowances) | partition sign-off, 35d9c14 |
 | cells as placed | about 111,000 | 74,216 at synthesis, before scan, tree and repair | first synthesis, 233cabd |
-| sign-off | SIGNOFF PASS at every level | lane OPEN, buffer OPEN, top see `runs/` | partition sign-off, 35d9c14 |
+| static IR drop, top grid | 2.0% | 1.93% (estimate) | top sign-off run 3, cdd27b4 |
+| top timing at SS and FF | no negative slack | setup +54.6 ps, hold +13.5 ps at FF (estimate) | top sign-off run 3, cdd27b4 |
+| sign-off | SIGNOFF PASS at every level | lane OPEN, buffer OPEN, top OPEN on `levels` | partition sign-off, 35d9c14; top run 3, cdd27b4 |
 
 Figures that rest on the SRAMs' typical-only views (timing of paths through them, power, IR drop) are estimates.
 The records of the runs are in `runs/`, with the table of all runs in `runs/README.rst`.
@@ -47,8 +49,8 @@ Closed:
   vectors it writes (`tests/cases/`).
 - RTL of every unit at full size with `TILE_W` = 128, and the top-level testbench: ten runs, all passing through
   the sign-off command, with coverage of 99.2% of lines and 98.6% of branches at the lane.
-- Synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of both partitions, which pass
-  every timing, layout, DRC and LVS check of the sign-off command.
+- Synthesis, floorplan, power grid, scan, placement, clock tree, routing and GDS of every level; both partitions
+  and the top pass every timing, layout, DRC and LVS check of the sign-off command.
 - Flat timing across both levels, the scan shift simulation of every level's netlist, the four-state reset check,
   and the channel and SLVT checks (`doc/checks.rst`).
 
@@ -57,7 +59,10 @@ Open:
   bench. It is listed in `signoff/pending` as a fault of the command, and `make check-overrides` stands in for it.
 - The buffer's control mutants reach 90% only with the bank latency bench counted; the top-level bench alone gives
   60%, which is what binds at a release.
-- `rot_top`: see its sign-off record in `runs/` and its rows in `signoff/pending`.
+- `rot_top`: its last run had two pending rows under which nothing failed any more, so it ended FAIL on them; with
+  them removed it is open on `levels` alone. Its drop margin is thin (1.93% against 2.0%), and its global route
+  keeps 28 overflows that detailed routing absorbs.
+- RTL freeze is not declared, and `make signoff` has not yet been run from a clean checkout.
 
 ## Using the repository
 
