@@ -10,6 +10,7 @@ include tools/sim.mk
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level with

@@ -196,22 +196,54 @@ bits     field        meaning
 Registers
 ~~~~~~~~~
 
-==========  ============  ======  ======  ======================  =========================================
-address     name          domain  access  reset value             description
-==========  ============  ======  ======  ======================  =========================================
-0x00        ID            ring    RO      0x5254                  block identifier
-0x01        RING_STATUS   ring    RO      0x0001                  bit 0: core in reset
-0x02        SCRATCH       ring    RW      0x0000                  free for software
-0x10        CTRL          core    RW      0x0000                  bits 3:0: invert for lanes 3 to 0
-0x11        BANK_FREE     core    RO      0x00FF                  bits 7:0: bank n is in the free pool
-0x12-0x15   TILES0-3      core    RO      0x0000                  output packets handed to the merger by
-                                                                  lane 0 to 3, modulo 65536
-0x16-0x19   ERRORS0-3     core    RO      0x0000                  of those, packets with a nonzero status
-==========  ============  ======  ======  ======================  =========================================
+==========  ==============  ======  ======  ======================  =========================================
+address     name            domain  access  reset value             description
+==========  ==============  ======  ======  ======================  =========================================
+0x00        ID              ring    RO      0x5254                  block identifier
+0x01        RING_STATUS     ring    RO      0x0001                  bit 0: core in reset
+0x02        SCRATCH         ring    RW      0x0000                  free for software
+0x10        CTRL            core    RW      0x0000                  bits 3:0: invert for lanes 3 to 0
+0x11        BANK_FREE       core    RO      0x00FF                  bits 7:0: bank n is in the free pool
+0x12-0x15   TILES0-3        core    RO      0x0000                  output packets handed to the merger by
+                                                                    lane 0 to 3, modulo 65536
+0x16-0x19   ERRORS0-3       core    RO      0x0000                  of those, packets with a nonzero status
+0x1A        ENGINE_STATUS   core    RO      0x0010                  bits 3:0: lane n has a packet in flight,
+                                                                    bit 4: engine idle (from release 1.1)
+==========  ==============  ======  ======  ======================  =========================================
 
-A read of another address, or a write to one, is answered with status 10 and data 0. A write to a read-only
-register is ignored and answered with status 00. ``CTRL`` is static: a lane samples its invert bit when it
-accepts a tile's header, so a change takes effect from the next tile on each lane.
+A read of another address, or a write to one, is answered with status 10 and data 0, and release 1.0 answers
+0x1A so too. A write to a read-only register is ignored and answered with status 00. ``CTRL`` is static: a lane
+samples its invert bit when it accepts a tile's header, so a change takes effect from the next tile on each lane.
+
+Engine status
+~~~~~~~~~~~~~
+
+``ENGINE_STATUS`` is present from release 1.1. It lets the controller learn that no packet is open on either stream
+before it writes ``CTRL`` or asserts ``core_rst_n``. A packet of lane n is in flight from the cycle in which its
+header beat is transferred on the input stream until both its trailer beat has been transferred on the output stream
+and its TLAST beat on the input stream. Bit n is 1 while any packet of lane n is in flight, and bit 4 is 1 when bits
+3:0 are all 0. Bits 15:5 read 0.
+
+=============================  ==========================================================================================
+case                           outcome
+=============================  ==========================================================================================
+bad header                     its output packet, header and trailer only, can leave before the input TLAST; the lane
+                               stays in flight until that TLAST has been transferred as well
+long packet                    its trailer can leave while the tail of the input packet is still arriving, and any
+                               packet's trailer can leave before an input TLAST that a slow source sends late; the lane
+                               stays in flight until the input TLAST
+core reset in mid-packet       every open packet is abandoned and the status is cleared with the engine; a read while
+                               the core is in reset is answered after 16 ring cycles with status 01, and the first read
+                               that the core takes after the reset returns 0x0010
+ring reset                     the status is a core-domain register and is not disturbed
+read meeting a beat            the value counts every beat transferred up to two core cycles before the cycle in which
+                               the core takes the read value; a header in either of the last two cycles is not yet seen,
+                               and a trailer in them still shows its packet in flight
+=============================  ==========================================================================================
+
+A read of 0x0010 therefore means that, two core cycles before the core took the read, no packet was open on either
+stream. The controller stops the page DMA from starting packets before it reads the register, and an idle read then
+means that a core reset abandons nothing on either stream.
 
 Core-domain registers are reached by a four-phase request and acknowledge. The ring node holds address, data and
 direction in ring-domain registers, raises a request, and waits for the core's acknowledge through a

@@ -81,6 +81,9 @@ Units
      - ``rot_ring_node``
      - register ring node on ``ring_clk``, core-domain registers and the crossings between them
    * -
+     - ``rot_engine_status``
+     - packets in flight on each lane, for the ``ENGINE_STATUS`` register (from release 1.1)
+   * -
      - ``rot_reset_sync``, ``rot_sync``
      - reset and level synchronizers
    * - all
@@ -134,6 +137,36 @@ credit return included. The merger has an 8-entry FIFO a lane, one stage each wa
 beat by beat in round-robin order into a registered skid buffer. The ring node reaches the core-domain registers
 (``rot_core_regs``) through a four-phase request and acknowledge, with ``rot_sync`` on both signals and the data
 held on the ring side.
+
+Engine status
+-------------
+
+``rot_engine_status`` (from release 1.1) counts the packets in flight on each lane for ``ENGINE_STATUS``. It registers
+the two streams' transfers at the ports first, with no decoding ahead of the registers: an input beat
+(``s_axis_tvalid`` and ``s_axis_tready``) with its TLAST and TDEST, and an output trailer (``m_axis_tvalid``,
+``m_axis_tready`` and ``m_axis_tlast``) with its TDEST. The input stream's budget is nearly used at the top, so its
+ports see one more flop input and nothing else.
+
+In the next cycle each lane updates an open flag and a count behind one clock gate. The open flag is set by a beat of
+the lane without TLAST and cleared by one with TLAST, so it is high from a header to its packet's TLAST. A beat of the
+lane while the flag is low is a header and adds one to the count, and a trailer of the lane takes one off. The lane is
+in flight while its flag is high or its count is not zero, and the engine is idle when no lane is. The register's
+value is formed from these flops, so a read counts every transfer up to two cycles before the core takes it.
+
+The open flag settles the packets whose output leaves before their input has ended, a bad header, a long packet or a
+late TLAST. The flags, counts and transfer registers take the engine's reset, so a core reset clears them with the
+open packets that it abandons. The ring node answers 0x1A as a core register, and the core registers select the
+status as their eleventh entry.
+
+Each count is 6 bits wide. A packet of lane n has at least one beat, so the packets between the input port and the
+lane's header parser are at most the beats that fit there: 2 in the input skid buffer, 12 in the lane's dispatcher
+FIFO, and 8 behind the lane's credits in its output register, its die crossing and its receive buffer, 22 in all.
+Inside the lane at most 6 tiles are open: one in the decoder, 4 in the tile queue, whose room the header parser
+waits for, and one in the encoder. A packet that has left the encoder is in flight only while its trailer is in the
+merger, and the merger holds at most 8 beats of the lane behind its credits and 2 in the output skid buffer. That is
+at most 38 packets, within the 63 that 6 bits count. A source that breaks the credit rule fills the FIFO to its 12
+entries and no further, so the bound holds there too. The bench checks its own count against the flops and fails on
+a count above 38 or a trailer with none in flight.
 
 Coder loop
 ----------
