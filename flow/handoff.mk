@@ -16,21 +16,34 @@ handoff_record = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --reco
 handoff_copy = @mkdir -p $(@D) && cp $(2) $@ && $(call handoff_record,$(1),$(2),$(3),$(4))
 
 # SIGN-OFF RUNS
-# Each level's whole run, one at a time and the partitions first, as in make signoff. The top's run also reads
-# its bump table, which is written from its final DEF, so the DEF stands for it here.
+# Each level's whole run, the partitions first, as in make signoff. The top's run also reads its bump table,
+# which is written from its final DEF, so the DEF stands for it here.
 build/signoff_rot_lane/report.json: build/rot_lane/final.def build/rot_lane/final.gds signoff/rot_lane.toml \
 		signoff/rot_lane.limits.toml $(wildcard constraints/rot_lane/*.sdc constraints/*.sdc)
 	$(MAKE) signoff-rot_lane
 
 build/signoff_rot_buffer/report.json: build/rot_buffer/final.def build/rot_buffer/final.gds signoff/rot_buffer.toml \
-		signoff/rot_buffer.limits.toml $(wildcard constraints/rot_buffer/*.sdc constraints/*.sdc) \
-		| build/signoff_rot_lane/report.json
+		signoff/rot_buffer.limits.toml $(wildcard constraints/rot_buffer/*.sdc constraints/*.sdc)
 	$(MAKE) signoff-rot_buffer
 
 $(TOP_REPORT): build/rot_top/final.def build/rot_top/final.gds signoff/rot_top.toml signoff/rot_top.limits.toml \
 		$(wildcard constraints/rot_top/*.sdc) $(TOP_PARTITION_LEFS) $(TOP_PARTITION_VIEWS) \
 		$(foreach level,$(HANDOFF_PARTITIONS),build/signoff_$(level)/report.json)
 	$(MAKE) signoff-rot_top
+
+# RUN ORDER
+# A whole run takes up to 36 GB and many threads, so under make -j it must run alone. The runs wait, in the
+# order of HANDOFF_RUNS, for every layout and view that the hand-off builds, and each run for the one before it,
+# so that no layout can start while a run is going. These waits are order-only, since they share out the
+# machine and carry no content. A level added to the hand-off joins by its run's name in HANDOFF_RUNS and its
+# layout's last files in HANDOFF_LAYOUTS.
+HANDOFF_RUNS := rot_lane rot_buffer rot_top
+HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),build/signoff_$(run)/report.json)
+HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.def build/$(level)/final.gds) \
+	$(foreach level,$(HANDOFF_PARTITIONS),$(call FINAL_VIEWS,$(level))) $(TOP_PARTITION_LEFS)
+
+handoff_before := $(HANDOFF_LAYOUTS)
+$(foreach report,$(HANDOFF_REPORTS),$(eval $(report): | $(handoff_before))$(eval handoff_before := $(report)))
 
 # NETLIST, PARASITICS AND CONSTRAINTS
 # The netlist and the parasitics are the sign-off run's own export and extraction, so their names agree. The
@@ -91,12 +104,14 @@ $(HANDOFF_DIR)/rot_top/rot_top.gds: build/rot_top/final.gds $(TOP_REPORT)
 HANDOFF_FILES_rot_top += rot_top.gds
 
 # FLAT TIMING
-# Flat timing reads the partitions' sign-off extractions, so it follows their runs. It fails on a negative
-# slack or a missing level, and its report is then removed so that the next make runs it again.
+# Flat timing reads the partitions' sign-off extractions, so it follows their runs, and it waits for the last
+# run, as in make signoff. It fails on a negative slack or a missing level, and its report is then removed so
+# that the next make runs it again.
 $(FLAT_REPORT): build/rot_top/final.v build/rot_top/final.spef build/rot_top/final.def flow/flat_timing.tcl \
 		$(wildcard constraints/rot_top/*.sdc) \
 		$(foreach level,$(HANDOFF_PARTITIONS),build/$(level)/final.v build/$(level)/final.def \
-			build/signoff_$(level)/report.json)
+			build/signoff_$(level)/report.json) \
+		| $(lastword $(HANDOFF_REPORTS))
 	$(MAKE) flat-timing || { rm -f $@; exit 1; }
 
 define handoff_flat_rule
