@@ -5,6 +5,7 @@ The plan was reviewed before design work by working concrete cases through it: o
 errors and mode changes, and the budgets. Each row below is a fault that a case showed, with the fix taken into
 the plan and the test or run that covers it. A second reading of the plan against the requirements added rows
 S1 to S5. Row S7 is a review of the power plan's change for the 2.5% and 0.5% split, which tried to break it.
+Rows E1 onward review the release 1.1 engine status change by working cases through it.
 
 .. list-table::
    :header-rows: 1
@@ -164,4 +165,153 @@ S1 to S5. Row S7 is a review of the power plan's change for the 2.5% and 0.5% sp
        partition's middle, pin share within 0.5% at the middle. Core M7 straps 0.544 um. The top's figure is the
        run's, not the formula's.
      - top sign-off ``ir`` check at both rails, the partitions' own ``ir`` checks, the buffer's global route
-
+   * - E1
+     - A bad header on lane 0 without TLAST, its TLAST sent 300 cycles later. The specification's lane control
+       item says that the descriptor is queued at once, so the output packet would leave before the TLAST. In the
+       RTL the lane queues a bad header's descriptor only when it takes the TLAST beat: in simulation of the
+       patched top the TLAST was transferred in cycle 385 and the trailer in 398. The status read the lane in
+       flight throughout and idle from two cycles after the trailer.
+     - low
+     - The status needs no change, since the open flag keeps the lane in flight until the TLAST whichever ends
+       first. The specification's lane control item should say that a bad header's descriptor is queued when
+       its TLAST beat has been taken. The interface rows can keep "can leave", since the status does not rely
+       on the order.
+     - bench run ``engine_status_bad_header`` (a late TLAST and a TLAST on the header, the status flops against
+       the bench's own count in every cycle)
+   * - E2
+     - A long packet on lane 2: a good header with N = 8, two data beats and the TLAST 80,000 cycles later. The
+       decoder drains to TLAST before it reports the tile done, so the trailer left in cycle 118,597 against
+       the TLAST in 85,778. A trailer before the TLAST does not occur in this RTL.
+     - none
+     - The open flag holds the lane in flight until the input TLAST, so a trailer that leaves first, as the
+       interface allows, is also covered.
+     - bench run ``engine_status_long``
+   * - E3
+     - A core reset in mid-packet on lane 0, with the source still offering beats as the pin falls. Four beats
+       were accepted between the pin falling and the engine entering reset. The status counted them and was
+       cleared with the dispatcher, which discarded them. A read during the reset was answered after 16 ring
+       cycles with status 01, and a read whose request reached the core as it left reset returned 0x0010.
+     - none
+     - The transfer registers, flags and counts take ``engine_rst_n`` with the dispatcher and the merger, so the
+       status and the beats that it counted are cleared at the same edge, and the gates are open in reset.
+     - bench run ``engine_status_core_reset``
+   * - E4
+     - The pin falls in the cycle in which the core's request synchronizer first shows a read of 0x1A. The core
+       takes the value two cycles later (0x0002, lane 1 open) and raises its acknowledge, and the engine enters
+       reset a cycle after that and clears the acknowledge. The ring node's synchronizer at 100 MHz missed the
+       one-cycle acknowledge, and the reply was status 01 after 16 ring cycles. Had it seen it, the reply would
+       have been status 00 with the value from before the reset. The interface states neither outcome.
+     - low
+     - Interface, core reset row: a read that the core takes within 4 core cycles of the pin falling is
+       answered either with status 00 and the value from before the reset, or after 16 ring cycles with
+       status 01. Both describe the engine before the reset.
+     - bench run ``engine_status_core_reset``, with the pin falling as the request is seen and either reply
+       accepted
+   * - E5
+     - The interface says that the first read that the core takes after a core reset returns 0x0010. The source
+       may start a packet from the 12th edge after the reset ends, and a read can be taken up to 16 ring cycles
+       (about 136 core cycles) after its request. A header transferred in that time sets the lane's bit.
+     - low
+     - Interface wording: the first read returns 0x0010 unless a header has been transferred at least two core
+       cycles before the core took the read.
+     - bench run ``engine_status_core_reset``, with a header at the 12th edge after the reset and a read after it
+   * - E6
+     - A read of 0x1A taken in cycle C meets a header or a trailer of lane 3 in cycle C-2, C-1 or C. In
+       simulation a header in C-2 was seen (0x0008) and one in C-1 or C was not (0x0010). The trailer of a packet
+       in flight left in C-2 gave 0x0010, and in C-1 or C still 0x0008.
+     - none
+     - Each transfer passes one register and the flags and counts one more, and the read multiplexer takes the
+       flops, so the interface's two cycles hold exactly for both streams.
+     - bench run ``engine_status_read_edge``, with each transfer placed by the core's request synchronizer
+   * - E7
+     - A ring reset alone, asserted 1.5 ring cycles after a read of 0x1A entered the ring, while lane 2 had a
+       packet open. The read got no reply, as for any word during a ring reset. The next read returned 0x0004,
+       and 0x0010 once the packet had ended.
+     - none
+     - The status is a core-domain register that only the core reset clears. The node's acknowledge
+       synchronizer resets to 1, so the next access waits for the core's stale acknowledge to fall.
+     - bench run ``engine_status_ring_reset``
+   * - E8
+     - The credit rule broken: 30 beats on lane 1 in one burst, and header-only packets on lane 0 started while
+       its bit was low. ``s_axis_tready`` fell for every lane, and the status flops matched the bench's count of
+       port transfers in every cycle.
+     - none
+     - The status counts ``s_axis_tvalid`` and ``s_axis_tready`` at the port, and the dispatcher neither loses
+       nor reorders a beat, so the open flag sees each TLAST as the lane does.
+     - bench run ``engine_status_credit``
+   * - E9
+     - The 6-bit count against the buffers. The RTL gives 2 beats in the input skid, 12 in the FIFO (its full
+       flag stops the head there), and 8 behind the credits (output register, die crossing, the lane's port
+       register and receive buffer). The lane holds 6 tiles, since it takes a header only with the decoder idle
+       and the tile queue not full, and the encoder stays busy until its trailer is sent. The derivation counts
+       10 output beats as 10 packets, though an output packet has at least a header and a trailer, and leaves
+       out a trailer that has left the port and is not yet subtracted. The first covers the second. In
+       simulation, header-only packets on lane 0 with the output stopped and the rule broken reached a count of
+       32. Every trailer follows its header by far more than two cycles and both stream units share the
+       status's reset, so the count cannot go below zero.
+     - none
+     - Six bits count 63, 25 above the bound. The derivation could say that an output packet has at least two
+       beats.
+     - bench run ``engine_status_full`` (header-only packets with ``m_axis_tready`` low, count at most 38, then
+       drained to 0x0010) and the module's count assertions
+   * - E10
+     - Idle before a core reset. Trailers of lanes 0 and 2 held in the output register and the skid with
+       ``m_axis_tready`` low read 0x0005. A packet whose output is complete before its input ends is E1. The
+       request reaches the core at least 3 ring cycles after it enters the ring, so a header sent before the
+       source was stopped is seen by a read issued afterwards.
+     - none
+     - Trailers are counted at the port transfer, not at the merger's FIFO, so the output register and the skid
+       count as in flight, and the open flag covers the input side.
+     - bench run ``engine_status_idle_reset`` (source stopped, reads until 0x0010, then a core reset, with no
+       beat of an open packet on either stream before it)
+   * - E11
+     - Power-up with both resets, the stream inputs and ``m_axis_tready`` unknown, and TDATA, TLAST and TDEST
+       left unknown after the reset. ``ENGINE_STATUS`` read 0x10 with no unknown bit, and the unknown TDEST held
+       in the transfer register was masked by the beat flag.
+     - none
+     - The transfer registers reset, the gates are open in reset, and TLAST and TDEST are used only with a beat.
+     - the four-state reset check on the ECO netlist
+   * - E12
+     - The patch hangs new logic on port nets: ``s_axis_tvalid`` (through an AND with ``s_axis_tready``),
+       ``s_axis_tlast``, ``s_axis_tdest`` and ``m_axis_tready`` (through a three-input AND). These ports have a
+       minimum input delay of 0, and release 1.0 needed three hold buffers on ``s_axis_tdest[0]`` to reach
+       ``u_dispatch.skid[65]`` with +19.5 ps of hold at FF after the clock tree stage. In the ECO each new sink
+       needs hold repair of its own, and any hold buffer or extra load on the shared part of a net adds to the
+       setup paths of +32.5 ps (+21.8 ps flat) from ``s_axis_tdest`` into the dispatcher and +74.8 ps
+       (+57.4 ps flat) from ``m_axis_tready`` into the output register. A BUFx2 costs about 30 ps at SS, so one
+       such buffer on ``s_axis_tdest`` fails flat timing. The specification's "one more flop input and nothing
+       else" is not what the patch does.
+     - medium
+     - Take the input transfer from registers that already hold it: TDEST and TLAST from the dispatcher's skid
+       register, which loads every accepted beat since ready is high exactly when the skid is empty, and the
+       beat as a registered ``s_axis_tvalid`` ANDed after the flops with a registered copy of the ready
+       register. On the output side register ``m_axis_tready`` alone and AND it after the flops with registered
+       copies of the output valid, last and dest. Each of the two ports then sees one flop input, the status
+       keeps its two cycles, and the ECO repairs hold on the new branches only.
+     - ECO sign-off setup at SS and hold at FF in mode func, and flat timing on the ECO database, with the input
+       stream paths compared with release 1.0's; bench run ``engine_status_read_edge``
+   * - E13
+     - The change adds 33 flops (five transfer registers, and an open flag and a 6-bit count for each lane) and
+       four clock gates. The top's chains 18 and 19 are stitched after placement by a walk from west to east over
+       all its scan flops, which an ECO with every other cell locked cannot repeat. Unless the ECO stitches the
+       new flops they stay out of every chain with their scan inputs tied, and full scan is broken. If it does,
+       the integration notes' chain lengths (3,170 and 3,171) change.
+     - medium
+     - The ECO script splices the new flops near the dispatcher into chain 18 and those near the merger into
+       chain 19, each group at one existing hop near where it is placed, and connects their scan enables and the
+       gates' test enables to the ``scan_en`` tree. The integration notes and the scan shift simulation take the
+       new lengths.
+     - scan shift simulation through chains 18 and 19 on the ECO database, ECO sign-off in mode shift
+   * - E14
+     - Each lane's count sits behind its own clock gate, so the ECO adds four gates and their branches to a
+       clock tree that it cannot rebalance. The gated flops then get their clock later than the ungated transfer
+       registers that feed them, against the top's +8.6 ps of hold at FF. The counts also sit on single-cycle
+       paths across the middle row, from the trailer register at the merger in the east and to the read
+       multiplexer beside the ring node in the west, and above the buffer only M7 is free at the top.
+     - low
+     - Either hold the flags and counts with a plain enable (28 flops that change only on headers and
+       trailers), or tap each gate at an existing leaf buffer and time hold across it at FF. Place the counts
+       beside the read multiplexer, and if the path from the east fails, add a register stage on the trailer
+       side only. A later trailer only lengthens the in-flight window, and the interface's two cycles become
+       three for a trailer.
+     - ECO sign-off setup at SS and hold at FF in modes func and shift, with the skew of the new sinks
