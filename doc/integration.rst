@@ -291,8 +291,50 @@ FF      +3.3 ps (u_lane2 ``br_rot``)          -3.1 ps (u_lane1 ``br_rot``)
 ======  ====================================  ==================================
 
 So the views read setup up to 8.9 ps worse than flat timing and hold up to 7.1 ps better. Flat timing gives the
-lane-buffer ports at least +60.1 ps of hold at FF, so the optimism costs nothing there, but a parent that puts a
-partition's port next to a register of its own should leave 10 ps of hold beyond what the views show.
+lane-buffer ports at least +60.1 ps of hold at FF, so the optimism costs nothing there.
+
+Derates in the views
+~~~~~~~~~~~~~~~~~~~~
+
+The views' delays hold no derate. Every clock-to-output arc, output transition and clock tree arc is the routed
+partition's delay as extracted, early and late, and views written with the 5% derates at 1 have the same delay
+tables. The lane's arc from ``clk`` to ``alloc_req``, for example, reads 369.4 ps late and 349.0 ps early. The
+lane's own timing gives 368.8 and 348.9 ps for that path without the derates and 387.2 and 331.4 ps with them.
+
+The views' checks hold the partition's 5% once. The setup and hold constraints at the inputs, the minimum pulse
+width and the minimum period at ``clk`` come from the partition timed with its derates. What the derates add to
+them at SS, against views written with the derates at 1:
+
+==========  ==================  ==================  ===================  ===============================
+partition   setup constraints   hold constraints    minimum pulse width  minimum period
+==========  ==================  ==================  ===================  ===============================
+rot_lane    10.3 to 21.9 ps     10.9 to 19.4 ps     15.5 to 19.4 ps      55.5 ps (1,122.0 from 1,066.5)
+rot_buffer  10.9 to 25.1 ps     11.4 to 23.5 ps     7.2 to 18.3 ps       50.3 ps (1,027.8 from 977.5)
+==========  ==================  ==================  ===================  ===============================
+
+At FF the derates add 5.9 to 14.3 ps to the setup and hold constraints. No port path of either partition passes
+through an SRAM, so the SRAMs' own 10% derate acts inside the checks alone.
+
+The top times the views as a derate needs. Its SDC derates every cell's delay by 5%, the partition instances
+included, and sets no derate on timing checks. The 5% thus reaches the views' delays once and their checks not
+again. The minimum-period check at each partition's ``clk`` pin compares the period with the view's minimum
+period, which is the partition's worst internal setup path at the time the view was written, on the router's own
+extraction with no driver at ``clk``. For the lane that gives 1,122.0 ps and the +54.0 ps of the top's sign-off.
+The lane's sign-off finds the same path (``u_dec_ctx.read_valid`` to ``u_decoder.l_ct[2]``) at +67.6 ps, mainly
+because its data path is 14.3 ps shorter on the sign-off extraction.
+
+A parent that times the partitions by these views must therefore:
+
+- Derate every partition instance's cell delays by the chip's on-chip variation (0.95 early and 1.05 late for the
+  5% of the sign-off), like any other cell. With that derate at 1 on the partitions alone, the top's worst setup
+  out of the lanes reads 19.9 ps better at SS and out of the buffer 20.1 ps better, which is optimistic.
+- Set no ``-cell_check`` derate on ``rot_lane`` or ``rot_buffer``, whose checks already hold the 5%.
+- Leave 10 ps of hold beyond what the views show on every path that starts or ends at a partition port. It
+  covers the views' largest hold optimism against flat timing, 7.1 ps at SS and 3.1 ps at FF, which was
+  measured at the lane-buffer ports alone.
+
+``scripts/view_derate_check.tcl`` repeats the lane's arcs against its own timing (``VIEW_CHECK=arcs``) and the top
+with the partitions' derate as set and at 1 (``VIEW_CHECK=top``), in OpenROAD.
 
 Sign-off figures
 ----------------
