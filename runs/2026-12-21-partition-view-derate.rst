@@ -28,15 +28,15 @@ Delays and checks of the views
 Every clock-to-output table, output transition and clock tree arc is the same in both sets of views, so the
 delays hold no derate. The lane's arcs equal its own arrivals without the derate:
 
-=============  ====  ==========  ================  ================
-output         side  view (ps)   lane, 5% (ps)     lane, 1.0 (ps)
-=============  ====  ==========  ================  ================
-``alloc_req``  late  369.44      387.23            368.79
-``alloc_req``  early 349.00      331.44            348.88
-``bw_valid``   late  365.69      383.55            365.29
-``br_valid``   late  353.06      370.20            352.57
-``free_valid`` late  372.52      390.51            371.91
-=============  ====  ==========  ================  ================
+==============  =====  ==========  ================  ================
+output          side   view (ps)   lane, 5% (ps)     lane, 1.0 (ps)
+==============  =====  ==========  ================  ================
+``alloc_req``   late   369.44      387.23            368.79
+``alloc_req``   early  349.00      331.44            348.88
+``bw_valid``    late   365.69      383.55            365.29
+``br_valid``    late   353.06      370.20            352.57
+``free_valid``  late   372.52      390.51            371.91
+==============  =====  ==========  ================  ================
 
 The checks do hold the derate. Against the views written at 1.0, at SS:
 
