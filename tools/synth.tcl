@@ -16,7 +16,8 @@ set blackboxes {}
 foreach module $env(SYNTH_BLACKBOXES) {
     lappend blackboxes -blackbox $module
 }
-read_rtl -top $level -include rtl -library_dir rtl {*}$blackboxes rtl/$level.v
+set rtl_dir [expr {[info exists env(SYNTH_RTL_DIR)] ? $env(SYNTH_RTL_DIR) : "rtl"}]
+read_rtl -top $level -include $rtl_dir -library_dir $rtl_dir {*}$blackboxes $rtl_dir/$level.v
 set_reset_inputs $env(SYNTH_RESETS)
 
 # REGISTERS
