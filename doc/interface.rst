@@ -233,8 +233,10 @@ long packet                    its trailer can leave while the tail of the input
                                packet's trailer can leave before an input TLAST that a slow source sends late; the lane
                                stays in flight until the input TLAST
 core reset in mid-packet       every open packet is abandoned and the status is cleared with the engine; a read while
-                               the core is in reset is answered after 16 ring cycles with status 01, and the first read
-                               that the core takes after the reset returns 0x0010
+                               the core is in reset is answered after 16 ring cycles with status 01; a read that the
+                               core takes in the last cycles before it enters reset may be answered with status 00 and
+                               the value before the reset, or with status 01; the first read that the core takes after
+                               the reset returns 0x0010 unless a header has been transferred since
 ring reset                     the status is a core-domain register and is not disturbed
 read meeting a beat            the value counts every beat transferred up to two core cycles before the cycle in which
                                the core takes the read value; a header in either of the last two cycles is not yet seen,

@@ -100,7 +100,7 @@ The lane's units, at ``TILE_W`` = 128:
 
 - ``rot_lane_ctrl`` takes beats into an 8-entry receive buffer, one clock gate an entry, and checks a header as it is
   written. It accepts a header only when the decoder is idle and its tile queue has room, and samples ``cfg_invert``
-  then. A bad header's packet is discarded up to TLAST and its descriptor queued at once. A good header requests a
+  then. A bad header's packet is discarded up to TLAST and its descriptor queued when the TLAST beat is taken. A good header requests a
   bank and starts the decoder when the grant arrives. A finished tile's descriptor (tile number, rotation, status,
   bank, invert) enters a 4-entry queue, and the encoder side is started when both its busy outputs are low. The
   bank is released on the encoder strip's ``reads_done``.
@@ -142,10 +142,12 @@ Engine status
 -------------
 
 ``rot_engine_status`` (from release 1.1) counts the packets in flight on each lane for ``ENGINE_STATUS``. It registers
-the two streams' transfers at the ports first, with no decoding ahead of the registers: an input beat
-(``s_axis_tvalid`` and ``s_axis_tready``) with its TLAST and TDEST, and an output trailer (``m_axis_tvalid``,
-``m_axis_tready`` and ``m_axis_tlast``) with its TDEST. The input stream's budget is nearly used at the top, so its
-ports see one more flop input and nothing else.
+the two streams' transfers first. ``s_axis_tvalid`` and ``m_axis_tready`` go straight into a flop each, with no gate
+and no reset term, since the input stream's budget is nearly used at the top and both ports need hold repair on
+every new branch. ``s_axis_tready``, and ``m_axis_tvalid`` with ``m_axis_tlast`` and ``m_axis_tdest``, are registers
+already and are registered again. The TLAST and TDEST of an input beat come from the dispatcher's skid register: ready
+is high only while the skid is empty, so the skid takes every beat that is transferred and holds it for the next
+cycle.
 
 In the next cycle each lane updates an open flag and a count behind one clock gate. The open flag is set by a beat of
 the lane without TLAST and cleared by one with TLAST, so it is high from a header to its packet's TLAST. A beat of the
@@ -153,8 +155,9 @@ lane while the flag is low is a header and adds one to the count, and a trailer 
 in flight while its flag is high or its count is not zero, and the engine is idle when no lane is. The register's
 value is formed from these flops, so a read counts every transfer up to two cycles before the core takes it.
 
-The open flag settles the packets whose output leaves before their input has ended, a bad header, a long packet or a
-late TLAST. The flags, counts and transfer registers take the engine's reset, so a core reset clears them with the
+The open flag settles the packets whose output could leave before their input has ended. In this design a bad
+header's descriptor and a long packet's trailer wait for the input TLAST, but the interface does not promise it, and
+the flag keeps the status right either way. The flags, counts and transfer registers take the engine's reset, so a core reset clears them with the
 open packets that it abandons. The ring node answers 0x1A as a core register, and the core registers select the
 status as their eleventh entry.
 

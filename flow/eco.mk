@@ -4,16 +4,63 @@
 ECO := engine_status
 ECO_DIR := build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_PATCH := eco/$(ECO)/rtl.patch
+ECO_TB_PATCH := eco/$(ECO)/tb.patch
+
+-include tools/eco.mk
 
 # PATCHED SOURCES
-$(ECO_SRC)/.patched: $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv tb/cells/*.v)
-	rm -rf $(ECO_SRC)
+# The RTL and the bench are patched apart, so that a change of the bench alone leaves the synthesis and the ECO
+# as they are.
+$(ECO_SRC)/rtl/.patched: $(ECO_RTL_PATCH) $(wildcard rtl/*.v)
+	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cp -r rtl $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	touch $@
 
-eco-src: $(ECO_SRC)/.patched
+$(ECO_SRC)/tb/.patched: $(ECO_TB_PATCH) $(wildcard tb/*.sv tb/*/*.sv tb/cells/*.v)
+	rm -rf $(ECO_SRC)/tb
+	mkdir -p $(ECO_SRC)
+	cp -r tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_TB_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/rtl/.patched $(ECO_SRC)/tb/.patched
 
 .PHONY: eco-src
+
+# PATCH
+# The registers that the patched synthesis changes against the released one, and the gates to copy.
+ECO_BUILD := build/rot_top_$(ECO)
+ECO_PATCH := $(ECO_DIR)/patch/patch.tcl
+
+$(ECO_PATCH) $(ECO_DIR)/patch/summary.json &: build/rot_top/synth.v $(ECO_DIR)/synth/synth.v scripts/eco_cones.py \
+		scripts/netlist.py scripts/liberty_cells.py $(TOP_PARTITION_LEFS)
+	mkdir -p $(ECO_DIR)/patch
+	python3 scripts/eco_cones.py --old build/rot_top/synth.v --new $(ECO_DIR)/synth/synth.v --top rot_top \
+		--liberty $(SYNTH_CELL_LIBS) --lef $(TOP_PARTITION_LEFS) --prefix eco_ --out $(ECO_DIR)/patch
+
+# LAYOUT
+# The ECO starts from a copy of the released top's routed database.
+$(ECO_BUILD)/start.odb: build/rot_top/final.odb
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef &: $(ECO_BUILD)/start.odb \
+		$(ECO_PATCH) flow/rot_top/eco.tcl $(TOP_BACKEND_SCRIPTS) $(TOP_PARTITION_VIEWS)
+	ECO_PATCH=$(ECO_PATCH) FLOW_LEVEL=rot_top FLOW_BUILD=$(ECO_BUILD) $(call PNR_STAGE,$(ECO_BUILD)/eco) flow/rot_top/eco.tcl
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/finish.py $(TOP_PARTITION_LEFS) \
+		$(foreach level,$(TOP_PARTITIONS),build/$(level)/final.gds)
+	klayout -zz -r flow/finish.py -rd def_file=$< -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TOP_FINISH_LEFS)" -rd gds_files="$(TOP_FINISH_GDS)" \
+		-rd allow_empty='$(FINISH_EMPTY)' -rd out_file=$@ 2>&1 | tee $(ECO_BUILD)/finish.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PRECIOUS: $(ECO_BUILD)/start.odb $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
+	$(ECO_BUILD)/final.spef $(ECO_BUILD)/final.gds
+
+eco-$(ECO): $(ECO_BUILD)/final.gds
+
+.PHONY: eco-$(ECO)

@@ -26,21 +26,44 @@ diff -ruN a/rtl/rot_core_regs.v b/rtl/rot_core_regs.v
              default:     read_value = 16'd0;
          endcase
      end
+diff -ruN a/rtl/rot_dispatch.v b/rtl/rot_dispatch.v
+--- a/rtl/rot_dispatch.v
++++ b/rtl/rot_dispatch.v
+@@ -11,6 +11,8 @@
+     input  wire         s_axis_tlast,
+     input  wire [1:0]   s_axis_tdest,
+     output wire [3:0]   s_axis_lane_ready,
++    output wire         taken_last,    // the beat taken in the cycle before
++    output wire [1:0]   taken_dest,
+ 
+     // beats to the lanes, lane n in slice n
+     output wire [255:0] lane_data,
+@@ -71,6 +73,10 @@
+ 
+     assign s_axis_tready = ready_q;
+ 
++    // Ready is high only while the skid is empty, so the skid holds every beat taken for one cycle after it.
++    assign taken_last = skid[64];
++    assign taken_dest = skid[66:65];
++
+     // LANES
+     generate
+         for (n = 0; n < 4; n = n + 1) begin : g_lane
 diff -ruN a/rtl/rot_engine_status.v b/rtl/rot_engine_status.v
 --- a/rtl/rot_engine_status.v
 +++ b/rtl/rot_engine_status.v
-@@ -0,0 +1,101 @@
+@@ -0,0 +1,107 @@
 +// Packets in flight on each lane, from the header beat on the input stream to the trailer on the output stream.
 +module rot_engine_status (
 +    input  wire       clk,
 +    input  wire       rst_n,
 +    input  wire       scan_en,
 +
-+    // input stream at the port
++    // input stream at the port, and the dispatcher's copy of the beat taken in the cycle before
 +    input  wire       s_axis_tvalid,
 +    input  wire       s_axis_tready,
-+    input  wire       s_axis_tlast,
-+    input  wire [1:0] s_axis_tdest,
++    input  wire       taken_last,
++    input  wire [1:0] taken_dest,
 +
 +    // output stream at the port
 +    input  wire       m_axis_tvalid,
@@ -56,28 +79,34 @@ diff -ruN a/rtl/rot_engine_status.v b/rtl/rot_engine_status.v
 +    genvar n;
 +
 +    // TRANSFERS
-+    // Each stream's transfer is registered before it is decoded, so that the stream ports keep their budgets.
-+    reg       in_beat;
-+    reg       in_last;
-+    reg [1:0] in_dest;
-+    reg       out_trailer;
++    // The two port inputs go straight into flops without a reset term, so that each stream port sees one more flop
++    // and no gate. A beat's TLAST and TDEST come from the dispatcher's skid register, which takes every beat that
++    // ready admits. in_ready and out_last are cleared by reset, so neither port flop matters until it has sampled.
++    reg       in_valid;
++    reg       in_ready;
++    reg       out_ready;
++    reg       out_last;
 +    reg [1:0] out_dest;
 +
 +    always @(posedge clk) begin
++        in_valid  <= s_axis_tvalid;
++        out_ready <= m_axis_tready;
++    end
++
++    always @(posedge clk) begin
 +        if (!rst_n) begin
-+            in_beat     <= 1'b0;
-+            in_last     <= 1'b0;
-+            in_dest     <= 2'd0;
-+            out_trailer <= 1'b0;
-+            out_dest    <= 2'd0;
++            in_ready <= 1'b0;
++            out_last <= 1'b0;
++            out_dest <= 2'd0;
 +        end else begin
-+            in_beat     <= s_axis_tvalid & s_axis_tready;
-+            in_last     <= s_axis_tlast;
-+            in_dest     <= s_axis_tdest;
-+            out_trailer <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
-+            out_dest    <= m_axis_tdest;
++            in_ready <= s_axis_tready;
++            out_last <= m_axis_tvalid & m_axis_tlast;
++            out_dest <= m_axis_tdest;
 +        end
 +    end
++
++    wire in_beat     = in_valid & in_ready;
++    wire out_trailer = out_ready & out_last;
 +
 +    // LANES
 +    wire [3:0] in_flight;
@@ -88,7 +117,7 @@ diff -ruN a/rtl/rot_engine_status.v b/rtl/rot_engine_status.v
 +            reg  [COUNT_W-1:0] count;      // headers taken whose trailer has not left
 +            wire               count_clk;
 +
-+            wire beat    = in_beat & (in_dest == n);
++            wire beat    = in_beat & (taken_dest == n);
 +            wire header  = beat & ~open;
 +            wire trailer = out_trailer & (out_dest == n);
 +
@@ -106,7 +135,7 @@ diff -ruN a/rtl/rot_engine_status.v b/rtl/rot_engine_status.v
 +                    count <= {COUNT_W{1'b0}};
 +                end else begin
 +                    if (beat)
-+                        open <= ~in_last;
++                        open <= ~taken_last;
 +
 +                    case ({header, trailer})
 +                        2'b10:   count <= count + 1'b1;
@@ -146,7 +175,26 @@ diff -ruN a/rtl/rot_ring_node.v b/rtl/rot_ring_node.v
 diff -ruN a/rtl/rot_top.v b/rtl/rot_top.v
 --- a/rtl/rot_top.v
 +++ b/rtl/rot_top.v
-@@ -333,6 +333,24 @@
+@@ -301,6 +301,9 @@
+     );
+ 
+     // DISPATCHER
++    wire        taken_last;
++    wire [1:0]  taken_dest;
++
+     rot_dispatch u_dispatch (
+         .clk               (core_clk),
+         .rst_n             (engine_rst_n),
+@@ -311,6 +314,8 @@
+         .s_axis_tlast      (s_axis_tlast),
+         .s_axis_tdest      (s_axis_tdest),
+         .s_axis_lane_ready (s_axis_lane_ready),
++        .taken_last        (taken_last),
++        .taken_dest        (taken_dest),
+         .lane_data         (in_data),
+         .lane_valid        (in_valid),
+         .lane_last         (in_last),
+@@ -333,6 +338,24 @@
          .m_axis_tdest  (m_axis_tdest)
      );
  
@@ -159,8 +207,8 @@ diff -ruN a/rtl/rot_top.v b/rtl/rot_top.v
 +        .scan_en       (scan_en),
 +        .s_axis_tvalid (s_axis_tvalid),
 +        .s_axis_tready (s_axis_tready),
-+        .s_axis_tlast  (s_axis_tlast),
-+        .s_axis_tdest  (s_axis_tdest),
++        .taken_last    (taken_last),
++        .taken_dest    (taken_dest),
 +        .m_axis_tvalid (m_axis_tvalid),
 +        .m_axis_tready (m_axis_tready),
 +        .m_axis_tlast  (m_axis_tlast),
@@ -171,7 +219,7 @@ diff -ruN a/rtl/rot_top.v b/rtl/rot_top.v
      // REGISTERS
      wire        core_req;
      wire        core_write;
-@@ -356,7 +374,8 @@
+@@ -356,7 +379,8 @@
          .ctrl       (cfg_invert),
          .stat_free  (stat_free),
          .stat_done  (stat_done),
