@@ -5,8 +5,8 @@ The release notes left two items open. The partitions' timing views are written 
 ``constraints/partition_clock.sdc``, which derates cells and nets by 5%, and the top's SDC derates every cell
 again, the partition instances included, so the views might be derated twice at the top. The top's
 minimum-period check at ``u_lane0/clk`` also read +54 ps at SS, against the lane's own worst setup of +67.3 ps.
-We checked both on the built copy of release 1.0 (``build/``). The finding is refuted: the derate is counted
-once, and the +54 ps comes from the lane's own timing as the view was written.
+We checked both on release 1.0's partitions and views and on its routed top. The finding is refuted: the derate is
+counted once, and the +54 ps comes from the lane's own timing as the view was written.
 
 Runs
 ----
@@ -19,8 +19,10 @@ Runs
   and at 1, at the drivers of five outputs (``VIEW_CHECK=arcs`` of ``scripts/view_derate_check.tcl``).
 - The top in OpenROAD as the sign-off run loads it (its export and SS extraction, the partitions' SS views, the
   functional SDC with propagated clocks), first as set and then with ``set_timing_derate`` 1.0 on the cell delays
-  and checks of ``rot_lane`` and ``rot_buffer`` alone (``VIEW_CHECK=top``). The session gives the sign-off run's
-  worst setup (+74.79 ps) and hold (+44.06 ps) at SS exactly.
+  and checks of ``rot_lane`` and ``rot_buffer`` alone (``VIEW_CHECK=top``). The first such run read a top layout
+  from before release 1.0 that the working build still held (the session gave that layout's sign-off figures,
+  +74.79 ps setup and +44.06 ps hold at SS, exactly). The check was run again on the released top, whose
+  figures the table below gives; the conclusions are the same.
 
 Delays and checks of the views
 ------------------------------
@@ -59,14 +61,14 @@ every check into the partitions and the minimum period unchanged, and moves only
 =====================================  ===================  =================================
 top at SS, func                        top SDC as set (ps)  partitions' derate at 1 (ps)
 =====================================  ===================  =================================
-setup into the lanes                   +152.05              +152.05
-setup out of the lanes                 +210.54              +230.43
-hold into the lanes                    +54.96               +54.96
-hold out of the lanes                  +139.02              +158.17
-setup into the buffer                  +221.46              +221.46
-setup out of the buffer                +190.04              +210.17
-hold into the buffer                   +98.78               +98.78
-hold out of the buffer                 +150.85              +166.34
+setup into the lanes                   +133.54              +133.54
+setup out of the lanes                 +192.51              +210.98
+hold into the lanes                    +50.68               +50.68
+hold out of the lanes                  +122.59              +140.03
+setup into the buffer                  +211.27              +211.27
+setup out of the buffer                +256.95              +275.85
+hold into the buffer                   +105.21              +105.21
+hold out of the buffer                 +135.99              +151.49
 minimum period, ``u_lane0/clk``        +53.975              +53.975
 =====================================  ===================  =================================
 
@@ -94,6 +96,4 @@ Not done
 
 The views were not written again at TT, and their hold was not compared with flat timing beyond the table that
 ``make handoff`` already gives. Our pulse-width figure is the sign-off run's own, since OpenROAD's report leaves
-the lanes' clock pins out. No sign-off run was made. The top's whole run in ``build/`` reads +74.8 ps of worst
-setup at SS (``m_axis_tready`` into the merger), where the release notes give +32.5 ps; that difference was not
-looked into.
+the lanes' clock pins out. No sign-off run was made for this check.
