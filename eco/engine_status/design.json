@@ -103,7 +103,9 @@
       "+test=reset_ring_reads",
       "+test=ring",
       "+test=malformed",
-      "+test=single"
+      "+test=single",
+      "+test=engine_status",
+      "+test=engine_status_resets"
     ],
     "timescale": "1ns/1ps"
   },
