@@ -21,7 +21,7 @@ test: test-model test-function test-assertions test-latency layout-ci equiv-rot_
 test-model:
 	python3 -m unittest discover -s model
 
-test-function: $(foreach level,$(LEVELS),function-$(level))
+test-function: $(foreach level,$(LEVELS),function-$(level)) function-rot_top_engine_status
 
 # The top's bench reaches every module, so coverage is judged there.
 FUNCTION_CHECKS := lock,design,bench
@@ -29,6 +29,9 @@ FUNCTION_CHECKS_rot_top := lock,design,bench,coverage
 
 function-%:
 	signoff run signoff/$*.toml --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) --out build/signoff_function/$*
+
+# The ECO's configuration reads the patched RTL and bench.
+function-rot_top_engine_status: eco-src
 
 # The buffer's own mutants count the bank latency bench beside the top's.
 test-mutants:
@@ -39,14 +42,18 @@ test-mutants:
 
 # SIGN-OFF
 # Every level from the sources to GDS, a whole sign-off run of each, one at a time and the partitions first, then
-# the project's own checks and flat timing. It runs outside CI; its failures are the next work.
+# the ECO of release 1.1 on the released top and its own run, then the project's own checks and flat timing on
+# both tops. It runs outside CI; its failures are the next work.
 signoff:
 	$(MAKE) gds-rot_lane gds-rot_buffer final-views
 	$(MAKE) signoff-rot_lane
 	$(MAKE) signoff-rot_buffer
 	$(MAKE) gds-rot_top
 	$(MAKE) signoff-rot_top
+	$(MAKE) eco-$(ECO)
+	$(MAKE) signoff-rot_top_$(ECO)
 	$(MAKE) checks xcheck-netlist flat-timing
+	$(MAKE) eco-checks eco-flat-timing
 
 .PHONY: signoff
 

@@ -63,4 +63,27 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/finish.py $(TOP_PARTITION_LE
 
 eco-$(ECO): $(ECO_BUILD)/final.gds
 
-.PHONY: eco-$(ECO)
+# SIGN-OFF
+signoff-rot_top_$(ECO): $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(TOP_PARTITION_LEFS) signoff/rot_top.bumps.toml \
+		$(ECO_SRC)/rtl/.patched $(ECO_SRC)/tb/.patched $(ECO_DIR)/synth/synth.v
+	signoff run signoff/rot_top_$(ECO).toml --out build/signoff_rot_top_$(ECO)
+
+.PHONY: eco-$(ECO) signoff-rot_top_$(ECO)
+
+# CHECKS OF THE ECO'S TOP
+# The project's checks and flat timing on the ECO's top, in folders of their own: scan shift simulation of the
+# top's chains with the released partitions inside, the four-state reset check on the patched RTL and on the
+# ECO's netlist, channel widths and the SLVT share.
+ECO_CHECK_DIR := build/checks_$(ECO)
+ECO_TOP_NETLISTS := $(ECO_BUILD)/final.v build/rot_lane/final.v build/rot_buffer/final.v
+
+eco-checks: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_SRC)/rtl/.patched
+	$(MAKE) scan-sim-rot_top xcheck-rtl xcheck-netlist check-channels check-slvt CHECK_DIR=$(ECO_CHECK_DIR) \
+		SCAN_NETLISTS_rot_top="$(ECO_TOP_NETLISTS)" CHECK_TOP_NETLIST=$(ECO_BUILD)/final.v \
+		XCHECK_RTL="$(ECO_SRC)/rtl/*.v" CHANNEL_DEF=$(ECO_BUILD)/final.def \
+		SLVT_DEFS="rot_lane=build/rot_lane/final.def rot_buffer=build/rot_buffer/final.def rot_top=$(ECO_BUILD)/final.def"
+
+eco-flat-timing: $(ECO_BUILD)/final.v $(ECO_BUILD)/final.def $(ECO_BUILD)/final.spef
+	$(MAKE) flat-timing FLAT_DIR=build/flat_$(ECO) FLAT_TOP_BUILD=$(ECO_BUILD)
+
+.PHONY: eco-checks eco-flat-timing

@@ -4,7 +4,7 @@
 # database stands in with estimated parasitics for its own nets.
 -include tools/flat.mk
 
-FLAT_DIR := build/flat
+FLAT_DIR ?= build/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_REPORT := $(FLAT_DIR)/flat_timing.rpt
@@ -15,7 +15,8 @@ FLAT_REPORT := $(FLAT_DIR)/flat_timing.rpt
 # routed, and FLAT_TOP_SPEF names another SPEF for the routed top, which is then timed as routed. The routed top's files are copied first, so
 # that every session reads the same layout while the top is being rebuilt.
 FLAT_TOP_STAGE ?=
-FLAT_TOP_SPEF ?= build/rot_top/final.spef
+FLAT_TOP_BUILD ?= build/rot_top
+FLAT_TOP_SPEF ?= $(FLAT_TOP_BUILD)/final.spef
 
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
@@ -25,20 +26,20 @@ flat-timing:
 	if [ -z "$$stage" ] && [ "$(origin FLAT_TOP_SPEF)" != file ]; then stage=routed; fi; \
 	if [ -z "$$stage" ]; then \
 		stage=routed; \
-		for file in build/rot_top/final.v $(FLAT_TOP_SPEF) build/rot_top/final.def; do \
-			if [ ! -f $$file ] || [ build/rot_top/place.odb -nt $$file ]; then stage=placed; fi; \
+		for file in $(FLAT_TOP_BUILD)/final.v $(FLAT_TOP_SPEF) $(FLAT_TOP_BUILD)/final.def; do \
+			if [ ! -f $$file ] || [ $(FLAT_TOP_BUILD)/place.odb -nt $$file ]; then stage=placed; fi; \
 		done; \
 	fi; \
 	if [ "$$stage" = routed ]; then \
-		for file in build/rot_top/final.v $(FLAT_TOP_SPEF) build/rot_top/final.def; do \
+		for file in $(FLAT_TOP_BUILD)/final.v $(FLAT_TOP_SPEF) $(FLAT_TOP_BUILD)/final.def; do \
 			if [ ! -f $$file ]; then echo "flat: missing $$file"; echo "flat timing: FAIL"; exit 1; fi; \
 		done; \
-		cp build/rot_top/final.v $(FLAT_DIR)/top_routed.v && cp $(FLAT_TOP_SPEF) $(FLAT_DIR)/top_routed.spef && \
-			cp build/rot_top/final.def $(FLAT_DIR)/top_routed.def || exit 1; \
+		cp $(FLAT_TOP_BUILD)/final.v $(FLAT_DIR)/top_routed.v && cp $(FLAT_TOP_SPEF) $(FLAT_DIR)/top_routed.spef && \
+			cp $(FLAT_TOP_BUILD)/final.def $(FLAT_DIR)/top_routed.def || exit 1; \
 		netlist=$(FLAT_DIR)/top_routed.v; spef=$(FLAT_DIR)/top_routed.spef; def=$(FLAT_DIR)/top_routed.def; \
 	else \
-		database=build/rot_top/cts.odb; \
-		if [ ! -f $$database ] || [ build/rot_top/place.odb -nt $$database ]; then \
+		database=$(FLAT_TOP_BUILD)/cts.odb; \
+		if [ ! -f $$database ] || [ $(FLAT_TOP_BUILD)/place.odb -nt $$database ]; then \
 			echo "flat: the top has no current clock tree stage ($$database), so it can't be timed with propagated clocks"; \
 			echo "flat timing: FAIL"; exit 1; \
 		fi; \

@@ -36,17 +36,27 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# NAMES
+# The database keeps the brackets of a flattened name escaped, as the netlist reader stored the released names,
+# so that DEF, netlist and parasitics name the new cells alike. A port's bit keeps its plain index.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # NETS OF THE PATCH
 proc patch_net {name} {
-    set net [$::block findNet $name]
+    set net [$::block findNet [db_name $name]]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [db_name $name]]
     }
     return $net
 }
 
 proc released_inst {name} {
-    set inst [$::block findInst $name]
+    set inst [$::block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst $name]
+    }
     if {$inst eq "NULL"} {
         error "the released top has no instance $name"
     }
@@ -78,7 +88,10 @@ proc start_net {kind arguments} {
             set net [output_net [released_inst [lindex $arguments 0]] [lindex $arguments 1]]
         }
         old {
-            set net [$::block findNet [lindex $arguments 0]]
+            set net [$::block findNet [db_name [lindex $arguments 0]]]
+            if {$net eq "NULL"} {
+                set net [$::block findNet [lindex $arguments 0]]
+            }
             if {$net eq "NULL"} {
                 error "the released top has no net [lindex $arguments 0]"
             }
@@ -129,7 +142,7 @@ foreach cell $eco_cells {
     if {$master eq "NULL"} {
         error "no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block $master [db_name $name]]
     lappend new_insts $inst
     if {[dict exists $scan_twins $base]} {
         lappend new_flops $inst
@@ -139,7 +152,7 @@ foreach cell $eco_cells {
 set late {}
 foreach connection $eco_connections {
     lassign $connection name pin kind
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     set iterm [$inst findITerm $pin]
     if {$kind eq "net"} {
         $iterm connect [patch_net [lindex $connection 3]]
