@@ -173,11 +173,12 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        flight throughout and idle from two cycles after the trailer.
      - low
      - The status needs no change, since the open flag keeps the lane in flight until the TLAST whichever ends
-       first. The specification's lane control item should say that a bad header's descriptor is queued when
-       its TLAST beat has been taken. The interface rows can keep "can leave", since the status does not rely
-       on the order.
-     - bench run ``engine_status_bad_header`` (a late TLAST and a TLAST on the header, the status flops against
-       the bench's own count in every cycle)
+       first. Taken: the specification's lane control item now says that a bad header's descriptor is queued when
+       its TLAST beat has been taken, and the engine status section that this design makes no trailer before
+       its TLAST. The interface keeps "can leave", since the status does not rely on the order.
+     - bench run ``engine_status`` (a bad header on every lane whose TLAST is held back, window check of every
+       read) and the probe of ``make test-assertions-eco`` (the lanes' flags and counts against the bench's count
+       in every cycle). The open flag's term in the status cannot be told apart at any port in this design.
    * - E2
      - A long packet on lane 2: a good header with N = 8, two data beats and the TLAST 80,000 cycles later. The
        decoder drains to TLAST before it reports the tile done, so the trailer left in cycle 118,597 against
@@ -185,7 +186,7 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - The open flag holds the lane in flight until the input TLAST, so a trailer that leaves first, as the
        interface allows, is also covered.
-     - bench run ``engine_status_long``
+     - bench run ``engine_status`` (long packets on lanes 2 and 3 with their tails held back)
    * - E3
      - A core reset in mid-packet on lane 0, with the source still offering beats as the pin falls. Four beats
        were accepted between the pin falling and the engine entering reset. The status counted them and was
@@ -194,7 +195,7 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - The transfer registers, flags and counts take ``engine_rst_n`` with the dispatcher and the merger, so the
        status and the beats that it counted are cleared at the same edge, and the gates are open in reset.
-     - bench run ``engine_status_core_reset``
+     - bench run ``engine_status_resets`` (a core reset with packets open and tiles in the decoders)
    * - E4
      - The pin falls in the cycle in which the core's request synchronizer first shows a read of 0x1A. The core
        takes the value two cycles later (0x0002, lane 1 open) and raises its acknowledge, and the engine enters
@@ -202,19 +203,18 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        one-cycle acknowledge, and the reply was status 01 after 16 ring cycles. Had it seen it, the reply would
        have been status 00 with the value from before the reset. The interface states neither outcome.
      - low
-     - Interface, core reset row: a read that the core takes within 4 core cycles of the pin falling is
-       answered either with status 00 and the value from before the reset, or after 16 ring cycles with
-       status 01. Both describe the engine before the reset.
-     - bench run ``engine_status_core_reset``, with the pin falling as the request is seen and either reply
-       accepted
+     - Taken: the interface's core reset row says that a read that the core takes in the last cycles before it
+       enters reset may be answered with status 00 and the value before the reset, or with status 01.
+     - bench run ``engine_status_resets`` (a read during the core reset, answered with status 01); the case of
+       the pin falling exactly as the core takes a read is not driven by the bench
    * - E5
      - The interface says that the first read that the core takes after a core reset returns 0x0010. The source
        may start a packet from the 12th edge after the reset ends, and a read can be taken up to 16 ring cycles
        (about 136 core cycles) after its request. A header transferred in that time sets the lane's bit.
      - low
-     - Interface wording: the first read returns 0x0010 unless a header has been transferred at least two core
-       cycles before the core took the read.
-     - bench run ``engine_status_core_reset``, with a header at the 12th edge after the reset and a read after it
+     - Taken: the interface says that the first read after a core reset returns 0x0010 unless a header has been
+       transferred since.
+     - bench run ``engine_status_resets`` (a read in the first ring cycle after the core reset ends)
    * - E6
      - A read of 0x1A taken in cycle C meets a header or a trailer of lane 3 in cycle C-2, C-1 or C. In
        simulation a header in C-2 was seen (0x0008) and one in C-1 or C was not (0x0010). The trailer of a packet
@@ -222,7 +222,9 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - Each transfer passes one register and the flags and counts one more, and the read multiplexer takes the
        flops, so the interface's two cycles hold exactly for both streams.
-     - bench run ``engine_status_read_edge``, with each transfer placed by the core's request synchronizer
+     - bench run ``engine_status_resets`` (48 reads with a header 0 to 47 core cycles after the request, and 48
+       with a trailer and the next header in one cycle), window check; exact at the edge where the core takes the
+       read in the probe of ``make test-assertions-eco``
    * - E7
      - A ring reset alone, asserted 1.5 ring cycles after a read of 0x1A entered the ring, while lane 2 had a
        packet open. The read got no reply, as for any word during a ring reset. The next read returned 0x0004,
@@ -230,7 +232,8 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - The status is a core-domain register that only the core reset clears. The node's acknowledge
        synchronizer resets to 1, so the next access waits for the core's stale acknowledge to fall.
-     - bench run ``engine_status_ring_reset``
+     - bench run ``engine_status_resets`` (two ring resets with a packet open on every lane, reads in the first
+       and the 4th ring cycle after each) and the existing run ``ring_reset``
    * - E8
      - The credit rule broken: 30 beats on lane 1 in one burst, and header-only packets on lane 0 started while
        its bit was low. ``s_axis_tready`` fell for every lane, and the status flops matched the bench's count of
@@ -238,7 +241,8 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - The status counts ``s_axis_tvalid`` and ``s_axis_tready`` at the port, and the dispatcher neither loses
        nor reorders a beat, so the open flag sees each TLAST as the lane does.
-     - bench run ``engine_status_credit``
+     - bench run ``engine_status`` (random burst lengths across the rule) and ``engine_status_full`` (bursts
+       started while the lane's bit is low)
    * - E9
      - The 6-bit count against the buffers. The RTL gives 2 beats in the input skid, 12 in the FIFO (its full
        flag stops the head there), and 8 behind the credits (output register, die crossing, the lane's port
@@ -252,8 +256,9 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - Six bits count 63, 25 above the bound. The derivation could say that an output packet has at least two
        beats.
-     - bench run ``engine_status_full`` (header-only packets with ``m_axis_tready`` low, count at most 38, then
-       drained to 0x0010) and the module's count assertions
+     - bench run ``engine_status_full`` (header-only packets with ``m_axis_tready`` low and the credit rule
+       broken, past 31 packets on a lane, then drained to 0x0010), the bench's own bound of 38 in every run, and
+       the module's count assertions in ``make test-assertions-eco``
    * - E10
      - Idle before a core reset. Trailers of lanes 0 and 2 held in the output register and the skid with
        ``m_axis_tready`` low read 0x0005. A packet whose output is complete before its input ends is E1. The
@@ -262,8 +267,8 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - none
      - Trailers are counted at the port transfer, not at the merger's FIFO, so the output register and the skid
        count as in flight, and the open flag covers the input side.
-     - bench run ``engine_status_idle_reset`` (source stopped, reads until 0x0010, then a core reset, with no
-       beat of an open packet on either stream before it)
+     - bench run ``engine_status`` (a read after the engine drains must be 0x0010) and ``engine_status_resets``
+       (the lanes go idle one by one as their TLASTs arrive)
    * - E11
      - Power-up with both resets, the stream inputs and ``m_axis_tready`` unknown, and TDATA, TLAST and TDEST
        left unknown after the reset. ``ENGINE_STATUS`` read 0x10 with no unknown bit, and the unknown TDEST held
@@ -282,12 +287,10 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        such buffer on ``s_axis_tdest`` fails flat timing. The specification's "one more flop input and nothing
        else" is not what the patch does.
      - medium
-     - Take the input transfer from registers that already hold it: TDEST and TLAST from the dispatcher's skid
-       register, which loads every accepted beat since ready is high exactly when the skid is empty, and the
-       beat as a registered ``s_axis_tvalid`` ANDed after the flops with a registered copy of the ready
-       register. On the output side register ``m_axis_tready`` alone and AND it after the flops with registered
-       copies of the output valid, last and dest. Each of the two ports then sees one flop input, the status
-       keeps its two cycles, and the ECO repairs hold on the new branches only.
+     - Taken as proposed: TDEST and TLAST come from the dispatcher's skid register, ``s_axis_tvalid`` and
+       ``m_axis_tready`` go straight into a flop each, and the beat and the trailer are formed after the flops.
+       The ECO hangs every new pin on a released net on a tap buffer beside the net's driver, so that hold repair
+       works on new nets only.
      - ECO sign-off setup at SS and hold at FF in mode func, and flat timing on the ECO database, with the input
        stream paths compared with release 1.0's; bench run ``engine_status_read_edge``
    * - E13
@@ -297,10 +300,9 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        new flops they stay out of every chain with their scan inputs tied, and full scan is broken. If it does,
        the integration notes' chain lengths (3,170 and 3,171) change.
      - medium
-     - The ECO script splices the new flops near the dispatcher into chain 18 and those near the merger into
-       chain 19, each group at one existing hop near where it is placed, and connects their scan enables and the
-       gates' test enables to the ``scan_en`` tree. The integration notes and the scan shift simulation take the
-       new lengths.
+     - Taken: the ECO splices the new flops, as placed, into the chain whose flop is nearest (all 34 went into
+       chain 19 at one hop beside the merger), and joins their scan enables and the gates' test enables to the
+       nearest branch of the ``scan_en`` tree. Chain 19 is 3,205 flops long.
      - scan shift simulation through chains 18 and 19 on the ECO database, ECO sign-off in mode shift
    * - E14
      - Each lane's count sits behind its own clock gate, so the ECO adds four gates and their branches to a
@@ -309,9 +311,7 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        paths across the middle row, from the trailer register at the merger in the east and to the read
        multiplexer beside the ring node in the west, and above the buffer only M7 is free at the top.
      - low
-     - Either hold the flags and counts with a plain enable (28 flops that change only on headers and
-       trailers), or tap each gate at an existing leaf buffer and time hold across it at FF. Place the counts
-       beside the read multiplexer, and if the path from the east fails, add a register stage on the trailer
-       side only. A later trailer only lengthens the in-flight window, and the interface's two cycles become
-       three for a trailer.
+     - Taken: each gate hangs on the existing leaf buffer nearest to it, and the ECO's sign-off times hold across
+       it at FF. The counts sit with the output side's flops at the merger, and the single-cycle paths to the read
+       multiplexer met timing without an extra stage.
      - ECO sign-off setup at SS and hold at FF in modes func and shift, with the skew of the new sinks
