@@ -9,8 +9,8 @@ include tools/sim.mk
 -include flow/top_backend.mk
 -include flow/checks.mk
 -include flow/flat.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level with

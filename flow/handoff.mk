@@ -5,11 +5,17 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_RECORDS := build/handoff_records
 HANDOFF_PARTITIONS := rot_lane rot_buffer
-HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) rot_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIB_CORNERS := ss tt ff
-TOP_REPORT := build/signoff_rot_top/report.json
+
+# From release 1.1 the top handed off is the engine status ECO of the released top, signed off by its own run.
+HANDOFF_TOP := rot_top_$(ECO)
+HANDOFF_TOP_BUILD := $(ECO_BUILD)
+HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) $(HANDOFF_TOP)
+TOP_REPORT := build/signoff_$(HANDOFF_TOP)/report.json
+HANDOFF_FLAT_DIR := build/flat_$(ECO)
+HANDOFF_FLAT_REPORT := $(HANDOFF_FLAT_DIR)/flat_timing.rpt
 
 handoff_record = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) record \
 	--target $(1) --source $(2) --corner '$(3)' $(if $(4),--report $(4)) $@
@@ -26,10 +32,10 @@ build/signoff_rot_buffer/report.json: build/rot_buffer/final.def build/rot_buffe
 		signoff/rot_buffer.limits.toml $(wildcard constraints/rot_buffer/*.sdc constraints/*.sdc)
 	$(MAKE) signoff-rot_buffer
 
-$(TOP_REPORT): build/rot_top/final.def build/rot_top/final.gds signoff/rot_top.toml signoff/rot_top.limits.toml \
-		$(wildcard constraints/rot_top/*.sdc) $(TOP_PARTITION_LEFS) $(TOP_PARTITION_VIEWS) \
+$(TOP_REPORT): $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds signoff/$(HANDOFF_TOP).toml \
+		signoff/rot_top.limits.toml $(wildcard constraints/rot_top/*.sdc) $(TOP_PARTITION_LEFS) $(TOP_PARTITION_VIEWS) \
 		$(foreach level,$(HANDOFF_PARTITIONS),build/signoff_$(level)/report.json)
-	$(MAKE) signoff-rot_top
+	$(MAKE) signoff-$(HANDOFF_TOP)
 
 # RUN ORDER
 # A whole run takes up to 36 GB and many threads, so under make -j it must run alone. The runs wait, in the
@@ -37,9 +43,10 @@ $(TOP_REPORT): build/rot_top/final.def build/rot_top/final.gds signoff/rot_top.t
 # so that no layout can start while a run is going. These waits are order-only, since they share out the
 # machine and carry no content. A level added to the hand-off joins by its run's name in HANDOFF_RUNS and its
 # layout's last files in HANDOFF_LAYOUTS.
-HANDOFF_RUNS := rot_lane rot_buffer rot_top
+HANDOFF_RUNS := rot_lane rot_buffer $(HANDOFF_TOP)
 HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),build/signoff_$(run)/report.json)
-HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_LEVELS),build/$(level)/final.def build/$(level)/final.gds) \
+HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_PARTITIONS) rot_top,build/$(level)/final.def build/$(level)/final.gds) \
+	$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
 	$(foreach level,$(HANDOFF_PARTITIONS),$(call FINAL_VIEWS,$(level))) $(TOP_PARTITION_LEFS)
 
 handoff_before := $(HANDOFF_LAYOUTS)
@@ -98,33 +105,33 @@ $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_rules,$(le
 
 # ASSEMBLED TOP
 # Both partitions' GDS merged into the top's, as the top's sign-off run checked it in DRC and LVS.
-$(HANDOFF_DIR)/rot_top/rot_top.gds: build/rot_top/final.gds $(TOP_REPORT)
-	$(call handoff_copy,handoff-rot_top,$<,-,$(TOP_REPORT))
+$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: $(HANDOFF_TOP_BUILD)/final.gds $(TOP_REPORT)
+	$(call handoff_copy,handoff-$(HANDOFF_TOP),$<,-,$(TOP_REPORT))
 
-HANDOFF_FILES_rot_top += rot_top.gds
+HANDOFF_FILES_$(HANDOFF_TOP) += $(HANDOFF_TOP).gds
 
 # FLAT TIMING
 # Flat timing reads the partitions' sign-off extractions, so it follows their runs, and it waits for the last
 # run, as in make signoff. It fails on a negative slack or a missing level, and its report is then removed so
 # that the next make runs it again.
-$(FLAT_REPORT): build/rot_top/final.v build/rot_top/final.spef build/rot_top/final.def flow/flat_timing.tcl \
-		$(wildcard constraints/rot_top/*.sdc) \
+$(HANDOFF_FLAT_REPORT): $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_BUILD)/final.def \
+		flow/flat_timing.tcl $(wildcard constraints/rot_top/*.sdc) \
 		$(foreach level,$(HANDOFF_PARTITIONS),build/$(level)/final.v build/$(level)/final.def \
 			build/signoff_$(level)/report.json) \
 		| $(lastword $(HANDOFF_REPORTS))
-	$(MAKE) flat-timing || { rm -f $@; exit 1; }
+	$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_FLAT_DIR) FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD) || { rm -f $@; exit 1; }
 
 define handoff_flat_rule
 HANDOFF_FLAT += $(addprefix $(1)_$(2),.rpt _ports.rpt _paths.rpt .log)
 
-$(addprefix $(HANDOFF_DIR)/flat/$(1)_$(2),.rpt _ports.rpt _paths.rpt .log): $(HANDOFF_DIR)/flat/%: $(FLAT_REPORT)
-	$$(call handoff_copy,handoff-flat,$(FLAT_DIR)/$$*,$(2))
+$(addprefix $(HANDOFF_DIR)/flat/$(1)_$(2),.rpt _ports.rpt _paths.rpt .log): $(HANDOFF_DIR)/flat/%: $(HANDOFF_FLAT_REPORT)
+	$$(call handoff_copy,handoff-flat,$(HANDOFF_FLAT_DIR)/$$*,$(2))
 endef
 
 HANDOFF_FLAT := flat_timing.rpt
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call handoff_flat_rule,$(mode),$(corner)))))
 
-$(HANDOFF_DIR)/flat/flat_timing.rpt: $(FLAT_REPORT)
+$(HANDOFF_DIR)/flat/flat_timing.rpt: $(HANDOFF_FLAT_REPORT)
 	$(call handoff_copy,handoff-flat,$<,$(FLAT_CORNERS))
 
 # LIBERTY AGAINST FLAT TIMING
@@ -137,20 +144,21 @@ HANDOFF_COMPARE_FLAT := build/handoff_compare_flat
 HANDOFF_COMPARE := lane_buffer_ports.tsv lane_buffer_summary.tsv
 HANDOFF_COMPARE_FILES := $(addprefix $(HANDOFF_DIR)/compare/,$(HANDOFF_COMPARE))
 
-$(HANDOFF_RECORDS)/compare_flat.done: $(FLAT_REPORT) $(TOP_REPORT)
+$(HANDOFF_RECORDS)/compare_flat.done: $(HANDOFF_FLAT_REPORT) $(TOP_REPORT)
 	@mkdir -p $(@D)
-	$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_COMPARE_FLAT) FLAT_TOP_SPEF=$(dir $(TOP_REPORT))parasitics/SS.spef
+	$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_COMPARE_FLAT) FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD) \
+		FLAT_TOP_SPEF=$(dir $(TOP_REPORT))parasitics/SS.spef
 	touch $@
 
-$(HANDOFF_COMPARE_FILES) &: $(FLAT_REPORT) $(HANDOFF_RECORDS)/compare_flat.done $(TOP_REPORT) \
+$(HANDOFF_COMPARE_FILES) &: $(HANDOFF_FLAT_REPORT) $(HANDOFF_RECORDS)/compare_flat.done $(TOP_REPORT) \
 		scripts/handoff_compare.py
 	@mkdir -p $(HANDOFF_DIR)/compare
-	python3 scripts/handoff_compare.py --flat router=$(FLAT_DIR) --flat signoff=$(HANDOFF_COMPARE_FLAT) \
+	python3 scripts/handoff_compare.py --flat router=$(HANDOFF_FLAT_DIR) --flat signoff=$(HANDOFF_COMPARE_FLAT) \
 		--signoff-dir $(dir $(TOP_REPORT)) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 		--out $(HANDOFF_DIR)/compare/lane_buffer_ports.tsv --summary $(HANDOFF_DIR)/compare/lane_buffer_summary.tsv
 	@for file in $(HANDOFF_COMPARE_FILES); do \
 		python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) record \
-			--target handoff-compare --source $(FLAT_DIR)+$(HANDOFF_COMPARE_FLAT)+$(dir $(TOP_REPORT))timing \
+			--target handoff-compare --source $(HANDOFF_FLAT_DIR)+$(HANDOFF_COMPARE_FLAT)+$(dir $(TOP_REPORT))timing \
 			--corner '$(FLAT_CORNERS)' $$file || exit 1; \
 	done
 
