@@ -14,9 +14,11 @@ include tools/sim.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level with
-# coverage at the top, the bench with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
-# equivalence of that netlist, early sign-off of every level, and the mutants of the top-level bench.
-test: test-model test-function test-assertions test-latency layout-ci equiv-rot_lane early test-mutants
+# coverage at the top and on the release 1.1 ECO's patched RTL and bench, both benches with assertions enabled,
+# the bank latency bench, the lane's flow through placement with its checks, equivalence of that netlist, early
+# sign-off of every level, and the mutants of the top-level bench.
+test: test-model test-function test-assertions test-assertions-eco test-latency layout-ci equiv-rot_lane early \
+	test-mutants
 
 test-model:
 	python3 -m unittest discover -s model

@@ -61,7 +61,20 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/finish.py $(TOP_PARTITION_LE
 .PRECIOUS: $(ECO_BUILD)/start.odb $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v \
 	$(ECO_BUILD)/final.spef $(ECO_BUILD)/final.gds
 
-eco-$(ECO): $(ECO_BUILD)/final.gds
+# PICTURES
+# The ECO's top, and the middle row's ends, where the new cells went, with those cells highlighted.
+eco_viewer = FLOW_LEVEL=rot_top FLOW_BUILD=$(ECO_BUILD) FLOW_STAGE=final QT_QPA_PLATFORM=offscreen $(VIEWER)
+
+$(ECO_BUILD)/images/final.png: $(ECO_BUILD)/final.def flow/image.tcl
+	$(eco_viewer) -log $(ECO_BUILD)/image_final.log flow/image.tcl
+
+$(ECO_BUILD)/images/eco_east.png $(ECO_BUILD)/images/eco_west.png &: $(ECO_BUILD)/final.def flow/image.tcl
+	FLOW_HIGHLIGHT='eco_* u_engine_status.*' FLOW_AREA='250 40 332 126' FLOW_PICTURE_NAME=eco_east \
+		$(eco_viewer) -log $(ECO_BUILD)/image_eco_east.log flow/image.tcl
+	FLOW_HIGHLIGHT='eco_* u_engine_status.*' FLOW_AREA='0 40 82 126' FLOW_PICTURE_NAME=eco_west \
+		$(eco_viewer) -log $(ECO_BUILD)/image_eco_west.log flow/image.tcl
+
+eco-$(ECO): $(ECO_BUILD)/final.gds $(ECO_BUILD)/images/final.png $(ECO_BUILD)/images/eco_east.png
 
 # SIGN-OFF
 signoff-rot_top_$(ECO): $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(TOP_PARTITION_LEFS) signoff/rot_top.bumps.toml \

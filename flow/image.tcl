@@ -8,6 +8,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def [file join $build_dir $stage.def]
 
 set picture [file join $build_dir images $stage.png]
+if {[info exists ::env(FLOW_PICTURE_NAME)]} {
+    set picture [file join $build_dir images $::env(FLOW_PICTURE_NAME).png]
+}
 set congestion [info exists ::env(FLOW_CONGESTION)]
 if {$congestion} {
     # The router's own congestion grid can't be read here, so this session routes the same placement again, with
@@ -32,6 +35,18 @@ proc draw {} {
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true
         gui::set_heatmap Routing ShowLegend 1
     }
-    save_image -width 2400 $::picture
+    if {[info exists ::env(FLOW_HIGHLIGHT)]} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        foreach pattern $::env(FLOW_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+    }
+    if {[info exists ::env(FLOW_AREA)]} {
+        save_image -area $::env(FLOW_AREA) -width 2400 $::picture
+    } else {
+        save_image -width 2400 $::picture
+    }
 }
 gui::show draw false

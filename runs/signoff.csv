@@ -43,3 +43,19 @@ rot_top,synth_cells,11954
 rot_top,tile_interval_128_cycles,8202
 rot_top,timed_endpoints,28242
 rot_top,wire_length_um,304117
+rot_top_engine_status,bench_tile_interval_cycles,8202
+rot_top_engine_status,bench_tile_pixels,16384
+rot_top_engine_status,cell_area_um2,4631.21
+rot_top_engine_status,core_area_um2,26712.1
+rot_top_engine_status,die_area_um2,55109.3
+rot_top_engine_status,excepted_endpoints,120
+rot_top_engine_status,exceptions,10
+rot_top_engine_status,hold_slack_ns,0.008632
+rot_top_engine_status,max_delays_ns,1.176
+rot_top_engine_status,period_ns,1.176
+rot_top_engine_status,power_mw,99.5965
+rot_top_engine_status,setup_slack_ns,0.031571
+rot_top_engine_status,synth_cells,12168
+rot_top_engine_status,tile_interval_128_cycles,8202
+rot_top_engine_status,timed_endpoints,28386
+rot_top_engine_status,wire_length_um,312521
