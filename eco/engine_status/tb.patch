@@ -64,7 +64,7 @@ diff -ruN a/tb/rot_engine_status_probe.sv b/tb/rot_engine_status_probe.sv
 diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
 --- a/tb/rot_tb.sv
 +++ b/tb/rot_tb.sv
-@@ -23,6 +23,11 @@
+@@ -23,6 +23,12 @@
    localparam logic [7:0] REG_BANK_FREE   = 8'h11;
    localparam logic [7:0] REG_TILES0      = 8'h12;
    localparam logic [7:0] REG_ERRORS0     = 8'h16;
@@ -73,10 +73,37 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
 +  localparam logic [15:0] ENGINE_IDLE = 16'h0010;
 +  localparam int MAX_IN_FLIGHT = 38;           // packets of one lane between the two ports
 +  localparam int STATUS_HISTORY = 1024;        // core cycles of model history, beyond a timed-out access
++  localparam int FULL_LANE_HEADERS = 40;       // more than a flooded lane holds
  
    localparam logic [1:0] KIND_OTHER = 2'b00;
    localparam logic [1:0] KIND_READ  = 2'b01;
-@@ -205,6 +210,31 @@
+@@ -48,6 +54,7 @@
+   localparam int READY_ALWAYS = 0;
+   localparam int READY_RANDOM = 1;
+   localparam int READY_LOW    = 2;
++  localparam int READY_STEP   = 3;
+ 
+   // RUN SETTINGS
+   string       test_name;
+@@ -168,6 +175,9 @@
+   int          tready_low_cycles = 0;
+   bit          rule_kept = 1'b1;
+ 
++  // lane whose queue the source sends against the credit rule, -1 for none
++  int          flood_lane = -1;
++
+   // output sink
+   beat_t       expect_q [4][$];
+   int          tiles_expected [4] = '{default: 0};
+@@ -177,6 +187,7 @@
+   longint      done_cycles [4][$];
+   int          sink_mode = 0;
+   int          ready_percent = 0;
++  int          step_trailers = 0;   // trailers that READY_STEP still lets through
+   longint      beats_received = 0;
+   bit          m_valid_seen = '0;
+ 
+@@ -205,6 +216,31 @@
    logic [31:0] reply_word = '0;
    int          reply_latency = 0;
    int          ring_accesses = 0;
@@ -108,7 +135,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
  
    // RANDOM NUMBERS
    function automatic int unsigned next_random();
-@@ -329,6 +359,8 @@
+@@ -329,6 +365,8 @@
        out_beat_in_packet[lane] = 0;
        hold_beat[lane] = -1;
        hold_until[lane] = 0;
@@ -117,7 +144,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      end
      script_q.delete();
      burst_open = 1'b0;
-@@ -369,9 +401,55 @@
+@@ -369,9 +407,55 @@
    endtask
  
    function automatic bit tail_held(input int lane);
@@ -173,7 +200,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
    function automatic bit lane_can_start(input int lane, input logic [3:0] lane_ready);
      return send_q[lane].size() != 0 && lane_ready[lane] && !tail_held(lane);
    endfunction
-@@ -396,6 +474,12 @@
+@@ -396,6 +480,12 @@
        $display("lane %0d: held beats resume in cycle %0d", src_lane, core_cycle);
        hold_beat[src_lane] = -1;
      end
@@ -186,7 +213,12 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      lane_beats_sent[src_lane]++;
      if (first_beat_pending) begin
        first_beat_pending = 1'b0;
-@@ -441,6 +525,8 @@
+@@ -438,9 +528,13 @@
+                      out_beat_in_packet[lane], beat_text(want), beat_text(got)));
+     out_beat_in_packet[lane]++;
+     if (got[64]) begin
++      if (sink_mode == READY_STEP && step_trailers > 0)
++        step_trailers--;
        out_packets[lane]++;
        out_beat_in_packet[lane] = 0;
        done_cycles[lane].push_back(core_cycle);
@@ -195,7 +227,23 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      end
    endtask
  
-@@ -538,6 +624,96 @@
+@@ -472,6 +566,15 @@
+       return;
+     end
+ 
++    // every beat of the flooded lane, whatever s_axis_lane_ready shows
++    if (flood_lane >= 0 && send_q[flood_lane].size() != 0) begin
++      burst_open = 1'b0;
++      src_valid = 1'b1;
++      src_lane = 2'(flood_lane);
++      src_beat = send_q[flood_lane][0];
++      return;
++    end
++
+     if (burst_open && send_q[burst_lane].size() != 0 && !tail_held(burst_lane)
+         && (burst_count < burst_limit || break_state == 2)) begin
+       src_valid = 1'b1;
+@@ -538,6 +641,96 @@
      src_beat = send_q[lane][0];
    endtask
  
@@ -292,7 +340,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
    task automatic core_step();
      bit          in_fire;
      bit          out_fire;
-@@ -598,6 +774,8 @@
+@@ -598,6 +791,8 @@
        end
      end
  
@@ -301,7 +349,27 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      // stream checks while running
      if (core_running) begin
        if ($isunknown(now_s_tready) || $isunknown(now_lane_ready) || $isunknown(now_m_valid))
-@@ -704,6 +882,7 @@
+@@ -616,6 +811,11 @@
+         break_state = 4;
+         rule_kept = 1'b1;
+       end
++      if (flood_lane >= 0 && send_q[flood_lane].size() == 0 && now_s_tready === 1'b1
++          && now_lane_ready[flood_lane] === 1'b1) begin
++        flood_lane = -1;
++        rule_kept = 1'b1;
++      end
+       if (core_ready_cycle < core_cycle && prev_m_valid === 1'b1 && !prev_m_ready)
+         if (now_m_valid !== 1'b1 || now_m_data !== prev_m_data || now_m_last !== prev_m_last || now_m_dest !== prev_m_dest)
+           fail("m_axis beat changed or dropped while m_axis_tready was low");
+@@ -650,6 +850,7 @@
+     case (sink_mode)
+       READY_RANDOM: m_axis_tready = random_below(100) < ready_percent;
+       READY_LOW:    m_axis_tready = 1'b0;
++      READY_STEP:   m_axis_tready = step_trailers > 0;
+       default:      m_axis_tready = 1'b1;
+     endcase
+ 
+@@ -704,6 +905,7 @@
          reply_pending = 1'b0;
          reply_word = now_data;
          reply_latency = int'(ring_cycle - reply_sent_cycle);
@@ -309,7 +377,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
          if (!reply_optional)
            reply_done = 1'b1;
        end else begin
-@@ -724,6 +903,8 @@
+@@ -724,6 +926,8 @@
          reply_optional = ring_tx_q[0].reply == 2'd2;
          reply_address = ring_tx_q[0].word[23:16];
          reply_sent_cycle = ring_cycle;
@@ -318,7 +386,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
        end
        void'(ring_tx_q.pop_front());
      end
-@@ -767,6 +948,8 @@
+@@ -767,6 +971,8 @@
      status = reply_word[25:24];
      value = reply_word[15:0];
      latency = reply_latency;
@@ -327,7 +395,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
    endtask
  
    // max_latency < 0 means the reply must come after the 16-cycle time-out
-@@ -957,6 +1140,7 @@
+@@ -957,6 +1163,7 @@
      wait_core(400);
  
      ring_read(REG_BANK_FREE, 16'h00FF, "BANK_FREE at the end");
@@ -335,7 +403,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        ring_read(REG_TILES0 + 8'(lane), 16'(tiles_expected[lane]), $sformatf("TILES%0d at the end", lane));
        ring_read(REG_ERRORS0 + 8'(lane), 16'(errors_expected[lane]), $sformatf("ERRORS%0d at the end", lane));
-@@ -968,6 +1152,10 @@
+@@ -968,6 +1175,10 @@
  
      $display("run %s: %0d core cycles, %0d beats in, %0d beats out, %0d ring accesses, %0d core resets",
               test_name, core_cycle, beats_sent, beats_received, ring_accesses, core_resets);
@@ -346,7 +414,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      for (int lane = 0; lane < 4; lane++)
        $display("  lane %0d: %0d packets out, TILES %0d, ERRORS %0d", lane, out_packets[lane],
                 tiles_expected[lane], errors_expected[lane]);
-@@ -1189,6 +1377,8 @@
+@@ -1189,6 +1400,8 @@
      ring_reset_release(REG_RING_STATUS, 16'h0001, "RING_STATUS with the core in reset");
      ring_read(REG_ID, 16'h5254, "ID");
      ring_check(KIND_READ, REG_TILES0, 16'h0000, STATUS_IN_RESET, 16'h0000, -1, "TILES0 with the core in reset");
@@ -355,7 +423,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      ring_check(KIND_WRITE, REG_CTRL, 16'h0005, STATUS_IN_RESET, 16'h0000, -1, "CTRL write with the core in reset");
      ring_write(REG_SCRATCH, 16'hC0DE, "SCRATCH with the core in reset");
      ring_read(REG_SCRATCH, 16'hC0DE, "SCRATCH read back with the core in reset");
-@@ -1204,6 +1394,7 @@
+@@ -1204,6 +1417,7 @@
      ring_read(REG_SCRATCH, 16'hC0DE, "SCRATCH kept through the core reset");
      ring_read(REG_CTRL, 16'h0000, "CTRL after a write during core reset");
      ring_read(REG_BANK_FREE, 16'h00FF, "BANK_FREE");
@@ -363,7 +431,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        ring_read(REG_TILES0 + 8'(lane), 16'h0000, $sformatf("TILES%0d", lane));
        ring_read(REG_ERRORS0 + 8'(lane), 16'h0000, $sformatf("ERRORS%0d", lane));
-@@ -1223,6 +1414,7 @@
+@@ -1223,6 +1437,7 @@
      ring_write(REG_ID, 16'hFFFF, "ID write");
      ring_write(REG_RING_STATUS, 16'hFFFF, "RING_STATUS write");
      ring_write(REG_BANK_FREE, 16'h0000, "BANK_FREE write");
@@ -371,7 +439,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        ring_write(REG_TILES0 + 8'(lane), 16'h1111, $sformatf("TILES%0d write", lane));
        ring_write(REG_ERRORS0 + 8'(lane), 16'h2222, $sformatf("ERRORS%0d write", lane));
-@@ -1230,6 +1422,7 @@
+@@ -1230,6 +1445,7 @@
      ring_read(REG_ID, 16'h5254, "ID after a write");
      ring_read(REG_RING_STATUS, 16'h0000, "RING_STATUS after a write");
      ring_read(REG_BANK_FREE, 16'h00FF, "BANK_FREE after a write");
@@ -379,7 +447,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      for (int lane = 0; lane < 4; lane++) begin
        ring_read(REG_TILES0 + 8'(lane), 16'h0000, $sformatf("TILES%0d after a write", lane));
        ring_read(REG_ERRORS0 + 8'(lane), 16'h0000, $sformatf("ERRORS%0d after a write", lane));
-@@ -1239,7 +1432,7 @@
+@@ -1239,7 +1455,7 @@
      // no such register
      for (int i = 0; i < 8; i++) begin
        logic [7:0] address;
@@ -388,7 +456,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
                  i == 4 ? 8'h20 : i == 5 ? 8'h7F : i == 6 ? 8'h92 : 8'hFF;
        ring_check(KIND_READ, address, 16'h0000, STATUS_NO_REG, 16'h0000, 20, $sformatf("read of address %02h", address));
        ring_check(KIND_WRITE, address, 16'hBEEF, STATUS_NO_REG, 16'h0000, 20, $sformatf("write of address %02h", address));
-@@ -1320,6 +1513,7 @@
+@@ -1320,6 +1536,7 @@
        ring_read(REG_TILES0 + 8'(lane), 16'(lane + 1), $sformatf("TILES%0d after bad headers", lane));
        ring_read(REG_ERRORS0 + 8'(lane), 16'(lane + 1), $sformatf("ERRORS%0d after bad headers", lane));
      end
@@ -396,7 +464,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
  
      // core reset alone, long enough to read RING_STATUS inside it
      core_reset_assert();
-@@ -1327,6 +1521,8 @@
+@@ -1327,6 +1544,8 @@
      if (status !== STATUS_DONE || value !== 16'h0001)
        fail($sformatf("RING_STATUS 4 ring cycles into a core reset: status %b data %04h", status, value));
      ring_check(KIND_READ, REG_CTRL, 16'h0000, STATUS_IN_RESET, 16'h0000, -1, "CTRL read in core reset");
@@ -405,7 +473,7 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
      ring_read(REG_SCRATCH, 16'h5A3C, "SCRATCH in core reset");
      for (int lane = 0; lane < 4; lane++)
        queue_bad_header(lane, 2'(lane), 16'(16'h0C00 + lane));
-@@ -1371,6 +1567,254 @@
+@@ -1371,6 +1590,307 @@
      finish_run();
    endtask
  
@@ -560,6 +628,55 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
 +    end
 +  endtask
 +
++  // Fills one lane past 31 packets in flight with header-only packets sent against the credit rule behind a
++  // stalled output, then lets the packets leave one at a time and reads ENGINE_STATUS at every count. A count
++  // narrower than 6 bits reads the lane idle while 32 packets are in flight.
++  task automatic status_full_lane(input int lane);
++    int     low_cycles;
++    int     peak;
++    int     released;
++    longint limit;
++    logic [15:0] want;
++
++    sink_mode = READY_STEP;
++    step_trailers = 0;
++    for (int i = 0; i < FULL_LANE_HEADERS; i++)
++      queue_bad_header(lane, 2'(i), 16'(16'h8000 + 64 * lane + i));
++    low_cycles = tready_low_cycles;
++    rule_kept = 1'b0;
++    flood_lane = lane;
++    fill_lanes();
++
++    peak = lane_count[lane];
++    $display("lane %0d: %0d packets in flight behind the stalled output, %0d beats still queued", lane, peak,
++             send_q[lane].size());
++    if (tready_low_cycles == low_cycles)
++      fail($sformatf("bench: s_axis_tready never fell while lane %0d was flooded", lane));
++    if (peak <= 31)
++      fail($sformatf("bench: lane %0d reached only %0d packets in flight, not past 31", lane, peak));
++    ring_read(REG_ENGINE_STATUS, 16'(1 << lane), $sformatf("ENGINE_STATUS with %0d packets in flight on lane %0d",
++                                                          peak, lane));
++
++    // one trailer at a time, then a read, while the queued headers refill the lane
++    limit = core_cycle + 20000;
++    released = 0;
++    while ((send_q[lane].size() != 0 || expect_q[lane].size() != 0) && core_cycle < limit) begin
++      step_trailers = 1;
++      while (step_trailers != 0 && core_cycle < limit)
++        @(core_step_done);
++      released++;
++      want = lane_count[lane] != 0 || lane_open[lane] ? 16'(1 << lane) : ENGINE_IDLE;
++      ring_read(REG_ENGINE_STATUS, want, $sformatf("ENGINE_STATUS after %0d of lane %0d's trailers", released, lane));
++    end
++    if (send_q[lane].size() != 0 || expect_q[lane].size() != 0)
++      fail($sformatf("lane %0d did not drain one packet at a time within 20000 cycles", lane));
++    sink_mode = READY_ALWAYS;
++    wait_core(10);
++    ring_read(REG_ENGINE_STATUS, ENGINE_IDLE, $sformatf("ENGINE_STATUS after lane %0d drains", lane));
++    if (flood_lane >= 0)
++      fail($sformatf("bench: s_axis_tready and s_axis_lane_ready[%0d] did not rise after the flood", lane));
++  endtask
++
 +  task automatic test_engine_status_resets();
 +    logic [1:0]  status;
 +    logic [15:0] value;
@@ -587,6 +704,10 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
 +    for (int lane = 0; lane < 4; lane++)
 +      if (lane_count_max[lane] < 20)
 +        fail($sformatf("bench: lane %0d reached only %0d packets in flight", lane, lane_count_max[lane]));
++
++    // each lane in turn past 31 packets, against the credit rule
++    for (int lane = 0; lane < 4; lane++)
++      status_full_lane(lane);
 +    sink_mode = READY_RANDOM;
 +    ready_percent = 80;
 +
@@ -660,16 +781,16 @@ diff -ruN a/tb/rot_tb.sv b/tb/rot_tb.sv
    // LOOPS
    task automatic core_loop();
      forever begin
-@@ -1414,6 +1858,8 @@
+@@ -1414,6 +1934,8 @@
      case (test_name)
        "ring":             watchdog_cycles = 60000;
        "reset_ring_reads": watchdog_cycles = 200000;
 +      "engine_status":    watchdog_cycles = 250000;
-+      "engine_status_resets": watchdog_cycles = 60000;
++      "engine_status_resets": watchdog_cycles = 120000;
        default:            watchdog_cycles = 600000;
      endcase
      $display("run %s, seed %0d, core_clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, period_ns, ring_period_ns);
-@@ -1447,6 +1893,8 @@
+@@ -1447,6 +1969,8 @@
          "reset_ring_reads": test_reset_ring_reads();
          "malformed":        test_malformed();
          "single":           test_single();
