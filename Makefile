@@ -62,12 +62,16 @@ signoff:
 # PICTURES FOR THE DOCUMENTS
 # Copies of the layout pictures, scaled down for the repository.
 DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \
-	doc/images/rot_top_final.png
+	doc/images/rot_top_final.png doc/images/rot_top_eco_final.png doc/images/rot_top_eco_east.png \
+	doc/images/rot_top_eco_west.png
 
 doc/images/rot_lane_final.png: build/rot_lane/images/final.png
 doc/images/rot_buffer_final.png: build/rot_buffer/images/final.png
 doc/images/rot_buffer_congestion.png: build/rot_buffer/images/groute_congestion.png
 doc/images/rot_top_final.png: build/rot_top/images/final.png
+doc/images/rot_top_eco_final.png: build/rot_top_engine_status/images/final.png
+doc/images/rot_top_eco_east.png: build/rot_top_engine_status/images/eco_east.png
+doc/images/rot_top_eco_west.png: build/rot_top_engine_status/images/eco_west.png
 
 $(DOC_PICTURES):
 	@mkdir -p doc/images
