@@ -7,8 +7,11 @@ macro. What the block does at its ports is in the interface document, and how it
 specification.
 
 ``make handoff`` gathers the hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) into ``build/handoff/``
-and lists them in its manifest. The figures of release 1.0 (the release build at a635f81) stand in the two tables of
-the section Sign-off figures.
+and lists them in its manifest. From release 1.1 (commit e020d25) the top handed off is ``rot_top_engine_status``:
+release 1.0's routed top with the ``ENGINE_STATUS`` register added as a functional ECO, signed off by its own
+configuration. Its module, ports, pins, outline and partitions are release 1.0's. The partitions' views are release
+1.0's, unchanged. The figures of release 1.0 (the release build at a635f81) stand in the two tables of the section
+Sign-off figures, and the top's figures of release 1.1 in its subsection Release 1.1 top.
 
 Outlines and pins
 -----------------
@@ -232,12 +235,13 @@ level        chains  top scan bits    clock       flops a chain
 ===========  ======  ===============  ==========  =========================
 rot_lane     4       4n to 4n+3       core_clk    1,118
 rot_buffer   2       16, 17           core_clk    966 and 967
-rot_top      2       18, 19           core_clk    3,170 and 3,171
+rot_top      2       18, 19           core_clk    3,170 and 3,205 (3,171 in release 1.0)
 rot_top      1       20               ring_clk    132
 ===========  ======  ===============  ==========  =========================
 
 The lengths are the register counts of the release build at a635f81 (4,472 a lane, 1,933 in the buffer,
-6,473 in the top's own logic) shared out between the chains. Synchronizer stages stay consecutive in a chain
+6,473 in the top's own logic) shared out between the chains. Release 1.1's ECO put its 34 new flops into chain 19 at
+one link beside the merger, where they were placed. Synchronizer stages stay consecutive in a chain
 and never end one.
 
 In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In the functional mode it is held at 0, which the
@@ -508,17 +512,47 @@ register at its farthest bank.
      - 404.5 / 220.3 ps
      - release build at a635f81
 
+Release 1.1 top
+~~~~~~~~~~~~~~~
+
+The top handed off from release 1.1 is the ECO's, from the release 1.1 build at e020d25. The partitions' figures
+in the tables above stand unchanged, and so do those of the top that the table does not repeat.
+
+=============================================  ==============================================================
+figure                                         ECO's top, release 1.1 build at e020d25
+=============================================  ==============================================================
+sign-off verdict                               SIGNOFF PASS, and SIGNOFF PASS with ``--release``
+setup slack, func, SS                          +31.6 ps, ``s_axis_tdest`` into the dispatcher
+hold slack, func and shift, FF                 +8.6 ps
+setup slack, shift, SS                         +603.8 ps
+flat, setup func SS / hold FF (estimate)       +24.6 / +8.8 ps
+flat, spread of partition arrivals, SS / FF    10.7 / 12.6 ps (limit 20 ps)
+``core_clk`` mean register arrival, SS / FF    404.8 / 227.6 ps
+static drop, VDD / VSS (estimate)              1.869% / 1.640%, at u_buffer
+power in the workload at TT (estimate)         99.60 mW, partitions included
+cells                                          31,401 of its own, 109,362 with every partition instance
+SLVT share                                     2.81% of its own, 1.15% with every partition instance
+wire length                                    312,521 um
+DRC and LVS at sign-off                        0 violations; 0 shorts, 0 of 32,511 nets open
+scan chains 18 and 19                          3,170 and 3,205 flops, SCAN PASS on all 21 chains
+four-state reset check                         pass on the patched RTL and on the ECO's netlist
+=============================================  ==============================================================
+
+The ECO changed no port, pin, outline or released cell, and the partitions' clock branches gained no cell. The
+hand-off's comparison of the partitions' views with flat timing at the lane-buffer ports is made on the ECO's top.
+
 Pending
 ~~~~~~~
 
-The pending list of the sign-off configurations is empty in release 1.0. Every whole run of the release build,
-and the ``--release`` run of each level, ended SIGNOFF PASS. The open items of the release are in the release
+The pending list of the sign-off configurations is empty in releases 1.0 and 1.1. Every whole run of each
+release build, and the ``--release`` runs (each level at 1.0, the ECO's top at 1.1), ended SIGNOFF PASS. The open items of the release are in the release
 notes, section Open items.
 
 One rule of the flow is still not met, although no sign-off check judges it. The top's global route in its
-routing stage ends with 14 gcell edges over their adjusted capacity in this build, each over by one track and
-with free tracks, 13 of them in or just below the row channel south of the buffer. Detailed routing clears them
-to no violation.
+routing stage ends with 14 gcell edges over their adjusted capacity in release 1.0's build, each over by one track
+and with free tracks, 13 of them in or just below the row channel south of the buffer. The ECO's incremental
+global route in release 1.1 ends with 58 such edges (59 tracks). Detailed routing clears them to no violation in
+both.
 
 Not covered by any run, and left to the chip: scan capture and fault coverage, crosstalk delay, and the drop in
 the package and the bumps.

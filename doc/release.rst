@@ -1,5 +1,96 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Maoming-ROT is commit e020d25. It adds the read-only register ``ENGINE_STATUS`` at ring address
+0x1A, which tells the controller which lanes have a packet in flight and when the engine is idle (interface,
+section Engine status), as a functional ECO on release 1.0's routed top. The partitions and release 1.0's databases
+are unchanged, and ``rtl/`` and ``tb/`` still build release 1.0: the RTL and bench changes are
+``eco/engine_status/rtl.patch`` and ``tb.patch``, which make applies to a copy under ``build/``. The ECO's script,
+``flow/rot_top/eco.tcl``, starts from a copy of the released routed database, and its sign-off configuration is
+``signoff/rot_top_engine_status.toml``. The hand-off now delivers the ECO's top with the released partitions' views.
+Commits after it changed documents and records only.
+
+What was run for 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+From a clean clone of e020d25 beside the locked limits, at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - ``make -j2 signoff``
+     - SIGNOFF PASS for rot_lane (29 checks passed), rot_buffer (29), rot_top (30) and rot_top_engine_status
+       (31, with ``frozen``, ``equiv``, the ECO's targets and ``levels`` passing); release 1.0's top came out byte for byte as released (DEF, netlist and extraction), with the
+       same sign-off figures; the scan shift simulation, the four-state reset check, the channel and SLVT checks
+       and flat timing pass on both tops
+   * - ``signoff run --release``, rot_top_engine_status
+     - SIGNOFF PASS (31 passed; antenna, rebuilt and faults not applicable)
+   * - ``make handoff``
+     - 54 views and the manifest (231 MB): the ECO's top (GDS, netlist, SPEF, SDC by mode and corner) beside
+       release 1.0's partition views; the views against flat timing at the lane-buffer ports differ by up to
+       9.0 ps in setup and 7.1 ps in hold at SS, as in release 1.0
+   * - ``make test``, through the CI script on a clean clone with an empty home folder
+     - pass, in 23 minutes
+
+ECO before and after
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ======================  =============================================
+figure                                     release 1.0 top         release 1.1 top (ECO)
+=========================================  ======================  =============================================
+cells added / removed                      n/a                     445 (259 of the patch, 113 taps, 73 repair
+                                                                   buffers) / 62 (the replaced cones)
+released cells moved / resized             n/a                     0 / 0
+nets rerouted                              n/a                     1,707, of which 572 changed pins
+top's own cells / flat                     31,018 / 108,979        31,401 / 109,362
+setup slack at SS, func                    +32.5 ps                +31.6 ps, ``s_axis_tdest`` into the dispatcher
+hold slack at FF, func                     +8.6 ps                 +8.6 ps
+flat setup at SS / hold at FF (estimate)   +21.8 / +8.8 ps         +24.6 / +8.8 ps
+flat spread of partition arrivals          7.3 / 12.5 ps           10.7 / 12.6 ps (SS / FF, limit 20 ps)
+static drop, VDD / VSS (estimate)          1.87% / 1.64%           1.87% / 1.64% (limit 2.5%)
+DRC / LVS at sign-off                      pass / pass             pass / pass (0 of 32,511 nets open)
+scan chain 19                              3,171 flops             3,205 flops
+SLVT share, top / flat                     2.77% / 1.13%           2.81% / 1.15%
+=========================================  ======================  =============================================
+
+The ECO's own record (``runs/2026-12-21-eco-engine-status.rst``) has the patch, the method, the targets and every
+failed attempt; the release record (``runs/2026-12-21-release-1.1.rst``) has the runs' verdict lines.
+
+What 1.1 does not sign off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything in release 1.0's list below still holds. Beyond it:
+
+- The bench checks each ``ENGINE_STATUS`` read from the ports against a window of cycles, since the sign-off bench
+  may not reach inside the design; the exact cycle is checked only by the probe of ``make test-assertions-eco``.
+- The open flag's term in the status cannot be told apart at any port in this design, since a bad header's and a
+  long packet's trailers wait for their input TLAST. A copy of the RTL without it passes every run.
+- The fullest lane that a source can build reaches 32 packets in flight; no run reaches 33 to 38, the bound that
+  sets the count's width.
+- The ECO moved the wires of 1,135 nets beside the 572 whose pins changed; the incremental router gives no way to
+  hold them.
+- The ECO's incremental global route ended with 58 gcell edges over their adjusted capacity (by 59 tracks, all
+  with free tracks), where release 1.0's routing stage ended with 14. Detailed routing cleared them to no
+  violation, and the sign-off DRC found none.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Release 1.0's open items below stand, but for the two about the partition views' derate and the +54 ps
+  minimum-period check at ``u_lane0/clk``, which a check has settled: the views hold the 5% once and the top derates
+  their delays alone, and the +54 ps is the lane's own worst path as the view was written
+  (``runs/2026-12-21-partition-view-derate.rst``, integration notes, section Derates in the views).
+- The working build's whole sign-off run of the ECO mixed two versions of the bench in its mutants, since the bench
+  changed while it ran; the release build's run did not.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Maoming-ROT is commit a635f81. It is the block as chip integration receives it: the RTL, frozen
 at 1c92c13, the three levels laid out to GDS from it, their sign-off configurations and limits, the hand-off views
@@ -7,7 +98,7 @@ that ``make handoff`` writes, and the documents that describe and check them. Co
 documents, records, the CI script and the top's grid script, whose grid came out byte for byte the same.
 
 Contents
---------
+~~~~~~~~
 
 =====================================  ==================================================================
 part                                   where
@@ -27,7 +118,7 @@ run records                            ``runs/``
 =====================================  ==================================================================
 
 What was run
-------------
+~~~~~~~~~~~~
 
 From a clean clone of the release commit, at 4 threads:
 
@@ -76,7 +167,7 @@ views against flat timing                  setup up to 8.9 ps, hold up to 7.1 ps
 Figures through the SRAMs (timing, power, drop) are estimates, since both memories have typical views only.
 
 What was not run or not judged
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Antenna rules: the kit has none, and the sign-off command judges none.
 - Device-level LVS: the kit has no LVS deck. The sign-off command traced the GDS's metal and vias to the cells'
@@ -91,7 +182,7 @@ What was not run or not judged
 - No silicon exists. Nothing in this release has been measured on a chip.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The top's global route ends with 14 gcell edges over their adjusted capacity, all with free tracks, before
   detailed routing, which clears them. The cause is the crowding of the south row channel at lane 2's buffer

@@ -115,6 +115,11 @@ the last since the run wrote the figures with ``--record``). Its lines for the E
     PASS  ir           drop/VDD 1.8691 %, drop/VSS 1.6397 % (at most 2.5)
     PASS  drc, lvs, levels (both partitions' runs PASS)
 
+The incremental global route ended with 58 gcell edges over their adjusted capacity (59 tracks, all with free
+tracks), against 14 in release 1.0's routing stage; the detailed router ended with no violation. While this run
+went, the bench patch gained the flooding case of the resets run, and the run's later steps, its mutants among
+them, read the newer bench; the release build's run read one version throughout.
+
 The worst setup path is the released one from ``s_axis_tdest`` into the dispatcher, +31.6 ps against +32.5 ps at
 release 1.0; the ECO does not touch it, and the 0.9 ps come from neighbouring wires that the router moved.
 ``nets_rerouted`` is 1,707 where the ECO changed the pins of 572 nets: the incremental global route reroutes nets

@@ -409,6 +409,37 @@ file.
      - 14 at global route, 14 after repair, all with free tracks; 0 after detailed route
      - 0
      - die 331.99 x 166.00 um
+   * - engine status ECO, working build, 10 layouts (``runs/2026-12-21-eco-engine-status.rst``)
+     - 0cb9d94 to c4920bd
+     - rot_top_engine_status
+     - layouts 1 to 3 stopped in the script; 4 routed; 5 and 6 failed hold and slew; 7 moved 6 released cells;
+       8 failed parasitics, power and IR (names); 9 stopped; 10 SIGNOFF PASS on its second whole run
+     - +31.6 (layout 10)
+     - 0
+     - +8.6
+     - 58 at the incremental global route (layout 10), all with free tracks; 0 after detailed route
+     - 0
+     - die 331.99 x 166.00 um
+   * - release 1.1
+     - e020d25
+     - rot_top (release 1.0's, rebuilt byte for byte)
+     - GDS, SIGNOFF PASS
+     - +32.5
+     - 0
+     - +8.6
+     - 14 at global route, all with free tracks; 0 after detailed route
+     - 0
+     - die 331.99 x 166.00 um
+   * - release 1.1
+     - e020d25
+     - rot_top_engine_status
+     - ECO to GDS, SIGNOFF PASS, and PASS with ``--release``; hand-off views written
+     - +31.6
+     - 0
+     - +8.6
+     - 58 at the incremental global route, all with free tracks; 0 after detailed route
+     - 0
+     - die 331.99 x 166.00 um
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for

@@ -12,39 +12,67 @@ eight tile banks with the crossbars and the rotation).
 The routed top: four lanes at R0, MY, MX and R180 around the buffer partition, the dispatcher west of it and the
 merger east of it in the middle row (release 1.0, commit a635f81). The routed partitions are in `doc/images/`.
 
-**Release 1.0, commit a635f81: signed off at every level.** From a clean checkout of a635f81, `make signoff` rebuilt
-every level from its sources to GDS and ran the sign-off command whole on each, and `signoff run --release` ran
-once more on each level. Every one of these runs ended SIGNOFF PASS: `rot_lane`, `rot_buffer`, and `rot_top` with
-both partitions' GDS merged and `levels` passing on their runs. The project's own checks and flat timing pass on
-that build, and `make handoff` wrote the hand-off views (`doc/release.rst`, `runs/2026-12-21-release-1.0.rst`).
+**Release 1.1, commit e020d25: signed off at every level.** Release 1.1 adds the read-only register
+`ENGINE_STATUS` (0x1A), which tells the controller which lanes have a packet in flight and when the engine is
+idle, as a functional ECO on release 1.0's routed top. The partitions and the release 1.0 databases are unchanged:
+`rtl/` and `tb/` still build release 1.0, and the change is a pair of patches in `eco/engine_status/`. From a clean
+checkout of e020d25, `make signoff` rebuilt every level, release 1.0's top and the ECO's top, and ran the sign-off
+command whole on each. Every run ended SIGNOFF PASS: `rot_lane`, `rot_buffer`, `rot_top` (release 1.0's top,
+with the figures of release 1.0) and `rot_top_engine_status` (the ECO's top, with `frozen` against the released
+routed top and `equiv` against the patched synthesis). `signoff run --release` on the ECO's configuration also
+ended SIGNOFF PASS, and the project's checks and flat timing pass on the ECO's top (`doc/release.rst`,
+`runs/2026-12-21-release-1.1.rst`, `runs/2026-12-21-eco-engine-status.rst`).
 
-What is not signed off: the top's global route still ends with 14 gcell edges over their adjusted capacity before
-detailed routing, which clears them; timing, power and drop through the SRAMs rest on typical-only views and are
+![the ECO's new cells](doc/images/rot_top_eco_east.png)
+
+The east end of the ECO's middle row with routing hidden: the new cells (green) sit at the merger region's west
+edge beside the buffer, and the merger's own cells are not drawn (release 1.1).
+
+What release 1.1 changes from 1.0:
+
+| | release 1.0 | release 1.1 |
+|---|---|---|
+| function | no `ENGINE_STATUS`; 0x1A answers "no such register" | `ENGINE_STATUS` at 0x1A (`doc/interface.rst`) |
+| top's cells, flat count | 108,979 | 109,362 (445 added, 62 removed) |
+| nets rerouted | n/a | 1,707 (572 with changed pins, the rest moved by the router) |
+| released cells moved or resized | n/a | 0 and 0 |
+| top setup at SS / hold at FF | +32.5 ps / +8.6 ps | +31.6 ps / +8.6 ps |
+| flat setup at SS / hold at FF | +21.8 ps / +8.8 ps | +24.6 ps / +8.8 ps |
+| top grid drop, VDD / VSS | 1.87% / 1.64% | 1.87% / 1.64% |
+| DRC / LVS at sign-off | pass / pass | pass / pass |
+| scan chain 19 | 3,171 flops | 3,205 flops |
+
+What is not signed off: the top's global route still ends with gcell edges over their adjusted capacity before
+detailed routing, which clears them (14 in release 1.0's routing stage, 58 in the ECO's incremental route); timing, power and drop through the SRAMs rest on typical-only views and are
 estimates; the kit has no antenna rules and no device-level LVS deck; no silicon exists. The open items are listed
 below and in `doc/release.rst`.
 
 ## Targets and results
 
-All figures are from the release build at a635f81 unless the row says otherwise.
+All figures are from the release 1.1 build at e020d25 unless the row says otherwise. Top-level figures are the
+ECO's top, which is what the hand-off delivers; release 1.0's top rebuilt from the same checkout has release
+1.0's figures.
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS, in the whole runs and with `--release` |
-| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | setup slack lane +67.3 ps, buffer +136.8 ps, top +32.5 ps; flat across both levels +21.8 ps (estimate) |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +8.9 ps, buffer +11.6 ps, top +8.6 ps; flat +8.8 ps, lane-buffer ports at least +60.1 ps (estimate) |
-| partition port hold budget (design review R4) | partition clock arrivals within 20 ps | within 7.3 ps at SS and 12.5 ps at FF in flat timing; 11.8 and 15.7 ps with the top's port registers at the top |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, release 1.0's top PASS, the ECO's top PASS, in the whole runs; the ECO's top also with `--release` (the partitions' `--release` runs are release 1.0's) |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | setup slack lane +67.3 ps, buffer +136.8 ps, top +31.6 ps; flat across both levels +24.6 ps (estimate) |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +8.9 ps, buffer +11.6 ps, top +8.6 ps; flat +8.8 ps |
+| partition port hold budget (design review R4) | partition clock arrivals within 20 ps | within 10.7 ps at SS and 12.6 ps at FF in flat timing (7.3 and 12.5 ps in release 1.0) |
 | engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`) |
 | bank read latency in the bench, request register to data register | at most 8 cycles, equal for every bank and lane | 6 cycles for all 32 lane/bank pairs (latency bench, part of `make test`) |
-| bank read latency in flat timing, farthest bank | at most 8 cycles | 6 cycles for every lane; worst stage slack at SS lane 0 +472.5 ps (bank 4), lane 1 +421.5 ps (bank 0), lane 2 +440.3 ps (bank 4), lane 3 +516.7 ps (bank 0) (estimate) |
-| cells as placed | about 111,000 | 108,979, counted flat with every lane instance (lane 16,908, buffer 10,329, top 31,018) |
+| bank read latency in flat timing, farthest bank | at most 8 cycles | 6 cycles for every lane (estimate) |
+| cells as placed | about 111,000 | 109,362, counted flat with every lane instance (lane 16,908, buffer 10,329, top 31,401) |
 | SRAMs | 16 | 8 context SRAMs (two a lane), 8 tile banks in the buffer |
 | utilization of each partition | 56% | lane 56.4%, buffer 55.7% as routed |
 | plain channels between partitions | at most 8 um | 7.992 um between the lanes, 5.40 um above and below the buffer |
-| SLVT share | at most 25% of cells at every level | lane 0.53%, buffer 0.15%, top 2.77%, whole design 1.13% |
+| SLVT share | at most 25% of cells at every level | lane 0.53%, buffer 0.15%, top 2.81%, whole design 1.15% |
 | routing layers | lane M5, buffer M6, top M7 | held by the routing check at sign-off |
 | static IR drop inside each partition | 0.5% a rail | lane 0.24% (VDD) and 0.23% (VSS), buffer 0.37% and 0.35% (estimate) |
 | static IR drop, top grid, fed at the bumps | 2.5% a rail | 1.87% (VDD) and 1.64% (VSS), worst at the buffer (estimate) |
 | die area at each level | outline at RTL freeze | lane 6,736 um2 (162.00 x 41.58 um), buffer 13,465 um2 (187.49 x 71.82 um), top 55,109 um2 (331.99 x 166.00 um) |
+| ECO: released cells moved or resized, ports, pins, outline, clock tree | none changed | none (the `frozen` check against release 1.0's routed top) |
+| ECO: equivalence with the patched RTL's synthesis | every register and output | 6,507 registers, 106 outputs and 961 macro inputs proved equal |
 
 Figures that rest on the SRAMs' typical-only views (timing of paths through them, power, IR drop) are estimates.
 The records of the runs are in `runs/`, with the table of all runs in `runs/README.rst`.
@@ -70,7 +98,19 @@ Closed:
 - One set of layout procedures for the partitions and the top, shown to rebuild every database unchanged
   (`runs/2026-12-21-flow-cleanup.rst`).
 
+- Release 1.1: `ENGINE_STATUS` in the interface and the specification, reviewed in rows E1 to E14 of the design
+  review; the RTL and bench patches with twelve bench runs passing, 99.1% line and 98.4% branch coverage, 29 of 30
+  mutants and 16 of 20 control mutants caught, and the patched bench with assertions and an exact probe
+  (`make test-assertions-eco`); the ECO from the released routed top, signed off (`runs/2026-12-21-eco-engine-status.rst`).
+- The partition views' derate, which a check showed is counted once at the top
+  (`runs/2026-12-21-partition-view-derate.rst`), and a hand-off whose sign-off runs never overlap a layout under any
+  `make -j`.
+
 Open:
+- The sign-off bench checks each `ENGINE_STATUS` read against a window of cycles, since it may not reach inside
+  the design; only the probe of `make test-assertions-eco` checks the exact cycle. The open flag's term in the
+  status cannot be told apart at the ports in this design, and no run takes a lane past 32 packets in flight
+  (the bound is 38). The ECO moved the wires of 1,135 nets beside the 572 whose pins changed.
 - The top's global route ends with 14 gcell edges over their adjusted capacity (all with free tracks) before
   detailed routing, which clears them. The south row channel at lane 2's buffer port, 5.40 um high, holds 400 to
   500 cells each 20 um, mostly the router's repeaters on the ring bus and the two streams that cross the die
@@ -83,8 +123,9 @@ Open:
 
 ## RTL freeze
 
-The RTL (`rtl/`) and the memory models (`macros/`) are frozen at commit 1c92c13. The partitions' design files
-(`designs/`) changed after it in their bench file lists alone.
+The RTL (`rtl/`) and the memory models (`macros/`) are frozen at commit 1c92c13, which release 1.0 built. The
+partitions' design files (`designs/`) changed after it in their bench file lists alone. Release 1.1's change to
+the top is a patch (`eco/engine_status/rtl.patch`) that make applies to a copy, so `rtl/` stays release 1.0's.
 The layouts and sign-off runs after it were made from these sources unchanged. A change to them reopens
 synthesis, equivalence and sign-off of every level, and goes through the design review table first.
 
@@ -100,9 +141,10 @@ design's assertions enabled, the bank latency bench, the lane's flow through pla
 and supply checks and the floorplan check, equivalence of that placed netlist with the RTL, early sign-off of
 every level, and the mutants of the top and the buffer. A clean clone of a635f81 took 21 minutes at 4 threads.
 
-`make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, and then
-the project's own checks and flat timing. From a clean checkout, `make -j2 signoff THREADS=4` took 33 minutes at
-e62c40a and 46 minutes at a635f81 on a busier machine. Other targets: `make synth-<level>`, `make place-<level>`,
+`make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, applies
+release 1.1's ECO to the released top (`make eco-engine_status`) and runs its sign-off, and then the project's own
+checks and flat timing on both tops (`make checks`, `make eco-checks`, `make flat-timing`, `make eco-flat-timing`).
+From a clean checkout, `make -j2 signoff THREADS=4` took 69 minutes at e020d25. Other targets: `make synth-<level>`, `make place-<level>`,
 `make groute-<level>`, `make layout` (every level through global route), `make abstracts`,
 `make route-<level>`, `make gds-<level>`, `make signoff-<level>` (one whole sign-off run), `make checks`
 (`doc/checks.rst`), `make flat-timing` and `make pictures`.
@@ -117,6 +159,7 @@ time from `$FLOW_HOME`.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/` | top-level testbench and the bank latency bench |
+| `eco/` | release 1.1's RTL and bench patches and the patched design file |
 | `model/` | reference model and its tests |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `macros/` | generator and views of the context SRAM, model of the tile bank |
