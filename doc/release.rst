@@ -11,7 +11,7 @@ are unchanged, and ``rtl/`` and ``tb/`` still build release 1.0: the RTL and ben
 ``eco/engine_status/rtl.patch`` and ``tb.patch``, which make applies to a copy under ``build/``. The ECO's script,
 ``flow/rot_top/eco.tcl``, starts from a copy of the released routed database, and its sign-off configuration is
 ``signoff/rot_top_engine_status.toml``. The hand-off now delivers the ECO's top with the released partitions' views.
-Commits after it changed documents and records only.
+Commits after it changed documents, records, the tools' notes, and the document pictures with their make rule.
 
 What was run for 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -36,7 +36,8 @@ From a clean clone of e020d25 beside the locked limits, at 4 threads:
        release 1.0's partition views; the views against flat timing at the lane-buffer ports differ by up to
        9.0 ps in setup and 7.1 ps in hold at SS, as in release 1.0
    * - ``make test``, through the CI script on a clean clone with an empty home folder
-     - pass, in 23 minutes
+     - pass, in 36 minutes, on a clean clone of 35dd3d0 (the release's sources with later documents), while a
+       whole sign-off build ran beside it
 
 ECO before and after
 ~~~~~~~~~~~~~~~~~~~~

@@ -135,11 +135,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the model's tests, the sign-off
-command's function checks (lock, design, bench) on every level with coverage at the top, the testbench with the
-design's assertions enabled, the bank latency bench, the lane's flow through placement with its constraint, macro
-and supply checks and the floorplan check, equivalence of that placed netlist with the RTL, early sign-off of
-every level, and the mutants of the top and the buffer. A clean clone of a635f81 took 21 minutes at 4 threads.
+It runs the model's tests, the sign-off command's function checks (lock, design, bench) on every level with
+coverage at the top and on release 1.1's ECO configuration with the patched RTL and bench, both top-level benches
+with the design's assertions enabled (the patched one with its exact probe), the bank latency bench, the lane's
+flow through placement with its constraint, macro and supply checks and the floorplan check, equivalence of that
+placed netlist with the RTL, early sign-off of every level, and the mutants of the top and the buffer. A clean clone of 35dd3d0
+took 36 minutes at 4 threads, with a whole sign-off build running beside it.
 
 `make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, applies
 release 1.1's ECO to the released top (`make eco-engine_status`) and runs its sign-off, and then the project's own
