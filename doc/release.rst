@@ -38,6 +38,9 @@ From a clean clone of e020d25 beside the locked limits, at 4 threads:
    * - ``make test``, through the CI script on a clean clone with an empty home folder
      - pass, in 36 minutes, on a clean clone of 35dd3d0 (the release's sources with later documents), while a
        whole sign-off build ran beside it
+   * - the same three runs again on a replaced machine, from a clean clone of 35dd3d0
+     - the same verdicts (``lock`` not applicable, since that clone stood outside the folder of the locked
+       limits) and every recorded figure the same; ``make -j2 signoff`` took 112 minutes beside other runs
 
 ECO before and after
 ~~~~~~~~~~~~~~~~~~~~

@@ -88,7 +88,8 @@ Half a minute, since every sign-off run and flat timing on the ECO's top were cu
 manifest into ``build/handoff/`` (231 MB): the ECO's top as ``rot_top_engine_status`` (GDS, netlist, SPEF, SDC in
 both modes at SS, TT and FF), each partition's GDS, abstract, Liberty at three corners, netlist, SPEF, SDC and
 budgets, flat timing's reports, and the comparison of the partitions' views with flat timing at the lane-buffer
-ports. 26 files are marked as estimates, since they rest on the SRAMs' typical views. The views read setup up to
+ports. 25 files are marked as estimates, since they rest on the SRAMs' typical views (this record first said 26;
+the rebuild below counts 25, as release 1.0's hand-off did). The views read setup up to
 9.0 ps worse than flat timing and hold up to 7.1 ps better at SS, with the sign-off run's extraction of the top's
 nets in both, the same as in release 1.0.
 
@@ -112,3 +113,50 @@ release 1.0's survivors 7, 101, 108, 109 and 110, all in the lanes' released log
 record of release 1.0 says why none shows at the ports. None is in the new logic: the draw's mutants in
 ``rot_engine_status``, the core registers, the dispatcher and the ring node were all caught, mutant 10 (the
 count's reset in ``rot_engine_status``) by the engine status resets run.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine that made the runs above was replaced, and its build folders with it. On the new machine (the same
+versions of every tool, as ``tools/README.rst`` lists them), a clean clone of 35dd3d0, whose sources equal
+e020d25's, was built again at 4 threads with an empty build folder. The clone stood outside the folder that holds
+the locked limits, so each run reports ``lock`` as not applicable; ``signoff lock`` from the project's own checkout
+passed. ``make -j2 signoff`` took 112 minutes, since the CI run and a mutants run shared the machine for its first
+50 minutes:
+
+::
+
+    SIGNOFF PASS rot_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_buffer: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rot_top_engine_status: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Every figure of the four reports that ``runs/signoff.csv`` records came out as recorded: the partitions' setup and
+hold slack (+67.3/+8.9 ps, +136.8/+11.6 ps), release 1.0's top (+32.5/+8.6 ps, 304,117 um of wire) and the ECO's
+top (445 cells added, 62 removed, 0 moved or resized, 1,707 nets rerouted, +31.6/+8.6 ps, 312,521 um of wire,
+99.60 mW, drop 1.869%, 58 gcell edges over at the incremental global route as before, 0 DRC violations, 12,168 synthesised cells, 6,507 registers proved equal). The ECO's
+mutants were 29 of 30 and 16 of 20, with the same five survivors. Its bench runs took 42 s of simulation against
+28 s before, on the shared machine, and the run noted that this is over the 40 s that the command asks for.
+The scan shift simulation (21 chains), the four-state reset checks, the channel and SLVT checks and flat timing
+passed on both tops, with the ECO top's flat figures as above (+24.6 ps setup at SS, +8.8 ps hold at FF, partition
+spread 10.7 and 12.6 ps).
+
+``signoff run --release`` on the ECO's configuration gave ``SIGNOFF PASS rot_top_engine_status: 30 passed; not
+applicable: lock, antenna, rebuilt, faults`` in 23 minutes, and ``make handoff`` wrote the 54 files (231 MB, 25
+marked as estimates) in 73 s, with the views against flat timing at 9.0 ps in setup and 7.1 ps in hold at SS.
+Each partition's Liberty views hold their own corner's delays (lane ``alloc_req`` clock-to-output at the smallest
+load: 349, 245 and 187 ps at SS, TT and FF), since each is written in a session of its own.
+
+The old machine's build folders are gone, so its files could not be compared byte for byte with the rebuild. For
+the next comparison, the first 16 hex digits of the rebuild's SHA-256:
+
+::
+
+    157cc8ac63923008  build/rot_top/final.def
+    b9040d5e631c0c02  build/rot_top/final.v
+    4f0b511285fce3a9  build/rot_top/final.spef
+    2af5e1e65545af79  build/rot_lane/final.def
+    c15fe276f1223574  build/rot_buffer/final.def
+    d414212c682727aa  build/rot_top_engine_status/final.def
+    0ca170acf8a5db31  build/rot_top_engine_status/final.v
+    9186e2e5e2d3c526  build/rot_top_engine_status/final.gds

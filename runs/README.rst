@@ -440,6 +440,16 @@ file.
      - 58 at the incremental global route, all with free tracks; 0 after detailed route
      - 0
      - die 331.99 x 166.00 um
+   * - release 1.1 rebuilt on a replaced machine (``runs/2026-12-21-release-1.1.rst``)
+     - 35dd3d0
+     - all four
+     - every level and the ECO to GDS, SIGNOFF PASS on each, and PASS with ``--release``; hand-off views written
+     - +31.6 (ECO top)
+     - 0
+     - +8.6
+     - ECO: 58 at the incremental global route, all with free tracks; 0 after detailed route
+     - 0
+     - die 331.99 x 166.00 um
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for
