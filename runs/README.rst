@@ -440,6 +440,26 @@ file.
      - 58 at the incremental global route, all with free tracks; 0 after detailed route
      - 0
      - die 331.99 x 166.00 um
+   * - ECO configuration, mutants only, working build (``runs/2026-12-21-release-1.1.rst``)
+     - 35dd3d0
+     - rot_top_engine_status
+     - mutants: 29 of 30 and 16 of 20 caught, release 1.0's five survivors, none in the new logic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``make test`` through the CI script, clean clones (``runs/2026-12-21-release-1.1.rst`` for the first)
+     - 35dd3d0, 606140a
+     - all
+     - pass in 36 minutes (beside a whole sign-off build) and in 24 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - release 1.1 rebuilt on a replaced machine (``runs/2026-12-21-release-1.1.rst``)
      - 35dd3d0
      - all four
