@@ -55,7 +55,7 @@ synth-%: build/%/synth.v
 	@awk '$$1 == "slvt_pct" && $$2 > $(SYNTH_SLVT_CAP_PCT) { print "SLVT share " $$2 "% is over the cap of $(SYNTH_SLVT_CAP_PCT)%"; exit 1 }' \
 		build/$*/synth_cells.rpt
 
-# synth_run: level, its RTL folder, output folder
+# synth_run: level, its RTL folder, output folder, and the constraints where they are not the level's own
 synth_run = \
 	mkdir -p $(3) && \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -63,13 +63,13 @@ synth_run = \
 	SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) SYNTH_CELL_LEFS="$(SYNTH_CELL_LEFS)" SYNTH_MACRO_LEFS="$(SYNTH_MACRO_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_RESETS="$(SYNTH_RESETS_$(1))" \
-	SYNTH_SDC=constraints/$(1)/func.sdc SYNTH_RTL_DIR=$(2) DESIGN_HOME=$(CURDIR) \
+	SYNTH_SDC=$(or $(4),constraints/$(1)/func.sdc) SYNTH_RTL_DIR=$(2) DESIGN_HOME=$(CURDIR) \
 	$(GATESYN) --run-record $(3)/synth_run.json tools/synth.tcl $(1) $(3) 2>&1 | tee $(3)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0 && \
 	sed -n 's/.*FLOW-040.* met with \([0-9.]*\) ps.*/estimate_slack_ps \1/p; s/.*FLOW-040.* missed by \([0-9.]*\) ps.*/estimate_slack_ps -\1/p' \
 		$(3)/synth.log >> $(3)/synth_cells.rpt
 
-build/%/synth.v: rtl/%.v $(wildcard rtl/*.v) $(wildcard constraints/*.sdc constraints/*/*.sdc) tools/synth.tcl \
+build/%/synth.v: rtl/%.v $(wildcard rtl/*.v) $(RELEASE_CONSTRAINTS) tools/synth.tcl \
 		$(SYNTH_MACRO_LIBS)
 	$(call synth_run,$*,rtl,build/$*)
 
