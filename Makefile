@@ -1,5 +1,10 @@
 SHELL := /bin/bash
 LEVELS := rot_lane rot_buffer rot_top
+RELEASE_CONSTRAINTS := $(wildcard constraints/*.sdc $(foreach level,$(LEVELS),constraints/$(level)/*.sdc))
+
+# The 1 GHz speed grade builds every level again in folders of its own, named by the level and the grade.
+GRADE := 1ghz
+GRADE_LEVELS := $(addsuffix _$(GRADE),$(LEVELS))
 
 include tools/tools.mk
 include tools/sim.mk
@@ -11,6 +16,7 @@ include tools/sim.mk
 -include flow/flat.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 
 # TESTS
 # The README's test command, run by CI: the model, the sign-off command's function checks on every level with

@@ -1,7 +1,7 @@
 # BACK END
 # The clock tree with timing repair, routing with fill, and the GDS of each partition, every stage from the
 # database of the one before.
-BACKEND_LEVELS := rot_lane rot_buffer
+BACKEND_LEVELS := $(FLOW_LEVELS) $(GRADE_FLOW_LEVELS)
 -include tools/backend.mk
 
 backend_stage = FLOW_TREE_OPTIONS="$(BACKEND_TREE_OPTIONS)" $(call flow_stage,$(1))
@@ -28,6 +28,10 @@ build/%/final.gds: build/%/final.def flow/finish.py
 		-rd out_file=$@ 2>&1 | tee build/$*/finish.log; \
 	test $${PIPESTATUS[0]} -eq 0
 
+# A grade's back-end stages also follow the released level's settings.
+$(foreach level,$(GRADE_FLOW_LEVELS),$(eval build/$(level)/cts.odb build/$(level)/final.odb: \
+	flow/$(call design_of,$(level)).tcl flow/$(call design_of,$(level))_backend.tcl))
+
 .PRECIOUS: build/%/cts.odb build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef build/%/final.gds \
 	$(foreach level,$(BACKEND_LEVELS),$(call FINAL_VIEWS,$(level)))
 
@@ -35,10 +39,10 @@ build/%/final.gds: build/%/final.def flow/finish.py
 # Each partition's timing view at each corner, from the routed database and its extracted wires, every view in a
 # session of its own.
 FINAL_VIEW_CORNERS := ss tt ff
-FINAL_VIEWS = $(foreach corner,$(FINAL_VIEW_CORNERS),build/$(1)/final_views/$(1)_$(corner).lib)
+FINAL_VIEWS = $(foreach corner,$(FINAL_VIEW_CORNERS),build/$(1)/final_views/$(call design_of,$(1))_$(corner).lib)
 
 define final_view_rules
-build/$(1)/final_views/$(1)_%.lib: build/$(1)/final.odb build/$(1)/final.spef flow/final_views.tcl flow/backend.tcl \
+build/$(1)/final_views/$(call design_of,$(1))_%.lib: build/$(1)/final.odb build/$(1)/final.spef flow/final_views.tcl flow/backend.tcl \
 		flow/timing_summary.tcl flow/common.tcl flow/$(1).tcl constraints/$(1)/views.sdc constraints/$(1)/ports.sdc \
 		constraints/partition_clock.sdc
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_VIEW=$$* $$(call PNR_STAGE,build/$(1)/final_views_$$*) \
@@ -63,7 +67,9 @@ $(addprefix route-,$(BACKEND_LEVELS)): route-%: build/%/final.def
 
 $(addprefix gds-,$(BACKEND_LEVELS)): gds-%: build/%/final.gds build/%/images/final.png ;
 
-final-views: $(foreach level,$(BACKEND_LEVELS),$(call FINAL_VIEWS,$(level)))
+final-views: $(foreach level,$(FLOW_LEVELS),$(call FINAL_VIEWS,$(level)))
+
+final-views-$(GRADE): $(foreach level,$(GRADE_FLOW_LEVELS),$(call FINAL_VIEWS,$(level)))
 
 $(addprefix signoff-,$(BACKEND_LEVELS)): signoff-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml --out build/signoff_$*
@@ -71,4 +77,4 @@ $(addprefix signoff-,$(BACKEND_LEVELS)): signoff-%: build/%/final.def build/%/fi
 $(addprefix slack-,$(BACKEND_LEVELS)): slack-%: build/%/final.def build/%/final.gds
 	signoff run signoff/$*.toml --only slack,electrical --out build/signoff_slack_$*
 
-.PHONY: final-views $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(BACKEND_LEVELS)))
+.PHONY: final-views final-views-$(GRADE) $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(BACKEND_LEVELS)))

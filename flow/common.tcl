@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set level $::env(FLOW_LEVEL)
+set design $level
 set build_dir [file normalize $::env(FLOW_BUILD)]
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
@@ -80,7 +81,7 @@ proc read_netlist {} {
     }
     read_libraries
     read_verilog [file join $::build_dir synth.v]
-    link_design $::level
+    link_design $::design
     read_constraints
 }
 

@@ -19,6 +19,6 @@ set_propagated_clock [all_clocks]
 
 set view_dir [file join $build_dir final_views]
 file mkdir $view_dir
-write_timing_model -library_name ${level}_$view -cell_name $level [file join $view_dir ${level}_$view.lib]
+write_timing_model -library_name ${design}_$view -cell_name $design [file join $view_dir ${design}_$view.lib]
 report_clock_latency -digits 1
 puts [format "view %s: mean register clock arrival %.1f ps" $view [mean_clock_arrival core_clk]]

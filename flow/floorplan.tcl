@@ -29,6 +29,10 @@ for {set round 0} {$round < 4} {incr round} {
     set taps [expr {$core_height / $row_height * ($core_width / (2 * $tap_distance) + 2)}]
     set tap_area [expr {$taps * [master_area $tap_master]}]
 }
+# A speed grade keeps the released core, whatever its own netlist would derive.
+if {[info exists released_core]} {
+    lassign $released_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

@@ -1,5 +1,9 @@
 # LAYOUT
 FLOW_LEVELS := rot_lane rot_buffer
+GRADE_FLOW_LEVELS := rot_lane_$(GRADE) rot_buffer_$(GRADE)
+
+# A speed grade's level builds the module of the released level whose name it extends.
+design_of = $(patsubst %_$(GRADE),%,$(1))
 VIEWER := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # PNR_STAGE runs a stage script in the router and logs to the path given, with .log added.
@@ -13,7 +17,7 @@ flow_viewer = $(flow_env) FLOW_STAGE=$(FLOW_PICTURE) QT_QPA_PLATFORM=offscreen $
 # STAGES
 # Each stage reads the database of the stage before, so make restarts from the first stage whose inputs changed.
 build/%/floorplan.odb: build/%/synth.v flow/floorplan.tcl flow/common.tcl flow/%.tcl constraints/%/flow.sdc \
-		$(wildcard constraints/*.sdc constraints/*/ports.sdc macros/*/*.lef macros/*/*.lib)
+		$(RELEASE_CONSTRAINTS) $(wildcard macros/*/*.lef macros/*/*.lib)
 	$(call flow_stage,floorplan)
 
 build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl flow/common.tcl flow/%.tcl
@@ -33,37 +37,53 @@ build/%/groute.odb: build/%/place.odb flow/groute.tcl flow/common.tcl flow/%.tcl
 # a session of its own.
 VIEW_CORNERS := ss tt ff
 VIEW_STAGE := place
-PARTITION_VIEWS := $(foreach level,$(FLOW_LEVELS),build/$(level)/views/$(level).lef \
-	$(foreach corner,$(VIEW_CORNERS),build/$(level)/views/$(level)_$(corner).lib))
+partition_views = $(foreach level,$(1),build/$(level)/views/$(call design_of,$(level)).lef \
+	$(foreach corner,$(VIEW_CORNERS),build/$(level)/views/$(call design_of,$(level))_$(corner).lib))
+PARTITION_VIEWS := $(call partition_views,$(FLOW_LEVELS))
 view_stage = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_STAGE=$(VIEW_STAGE) FLOW_VIEW=$(2) \
 	$(call PNR_STAGE,build/$(1)/views_$(2)) flow/views.tcl
 
 define view_rules
-build/$(1)/views/$(1).lef: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl flow/$(1).tcl
+build/$(1)/views/$(call design_of,$(1)).lef: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl flow/$(1).tcl
 	$$(call view_stage,$(1),lef)
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl flow/$(1).tcl \
-		constraints/$(1)/views.sdc constraints/$(1)/ports.sdc constraints/partition_clock.sdc
+build/$(1)/views/$(call design_of,$(1))_%.lib: build/$(1)/$(VIEW_STAGE).odb flow/views.tcl flow/common.tcl \
+		flow/$(1).tcl constraints/$(1)/views.sdc constraints/$(1)/ports.sdc constraints/partition_clock.sdc
 	$$(call view_stage,$(1),$$*)
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS) $(GRADE_FLOW_LEVELS),$(eval $(call view_rules,$(level))))
 
 # TOP STAGES
 # The top places the partitions by their abstracts, so its floorplan waits for their views. Its floorplan, grid
-# and placement have scripts of their own in flow/rot_top/, and the scan and global route stages are shared.
-top_stage = FLOW_LEVEL=rot_top FLOW_BUILD=build/rot_top $(call PNR_STAGE,build/rot_top/$(1)) flow/rot_top/$(1).tcl
+# and placement have scripts of their own in flow/rot_top/, and the scan and global route stages are shared. Each
+# top level names the build folders of its partitions.
+TOP_LEVELS := rot_top rot_top_$(GRADE)
+TOP_PARTITION_BUILDS_rot_top := $(FLOW_LEVELS)
+TOP_PARTITION_BUILDS_rot_top_$(GRADE) := $(GRADE_FLOW_LEVELS)
+top_stage = FLOW_LEVEL=$(2) FLOW_BUILD=build/$(2) $(call PNR_STAGE,build/$(2)/$(1)) flow/rot_top/$(1).tcl
 
-build/rot_top/floorplan.odb: build/rot_top/synth.v flow/rot_top/floorplan.tcl flow/common.tcl flow/rot_top.tcl \
-		$(wildcard constraints/rot_top/*.sdc) \
-		$(foreach level,$(FLOW_LEVELS),build/$(level)/views/$(level).lef build/$(level)/views/$(level)_ss.lib)
-	$(call top_stage,floorplan)
+define top_stage_rules
+build/$(1)/floorplan.odb: build/$(1)/synth.v flow/rot_top/floorplan.tcl flow/common.tcl flow/rot_top.tcl flow/$(1).tcl \
+		$(wildcard constraints/$(1)/*.sdc constraints/rot_top/*.sdc) \
+		$(foreach level,$(TOP_PARTITION_BUILDS_$(1)),build/$(level)/views/$(call design_of,$(level)).lef \
+			build/$(level)/views/$(call design_of,$(level))_ss.lib)
+	$$(call top_stage,floorplan,$(1))
 
-build/rot_top/pdn.odb: build/rot_top/floorplan.odb flow/rot_top/pdn.tcl flow/common.tcl flow/rot_top.tcl
-	$(call top_stage,pdn)
+build/$(1)/pdn.odb: build/$(1)/floorplan.odb flow/rot_top/pdn.tcl flow/common.tcl flow/rot_top.tcl flow/$(1).tcl
+	$$(call top_stage,pdn,$(1))
 
-build/rot_top/place.odb: build/rot_top/scan.odb flow/rot_top/place.tcl flow/rot_top/scan_chains.tcl flow/common.tcl \
-		flow/rot_top.tcl
-	$(call top_stage,place)
+build/$(1)/scan.odb build/$(1)/groute.odb: flow/rot_top.tcl
+
+build/$(1)/place.odb: build/$(1)/scan.odb flow/rot_top/place.tcl flow/rot_top/scan_chains.tcl flow/common.tcl \
+		flow/rot_top.tcl flow/$(1).tcl
+	$$(call top_stage,place,$(1))
+endef
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_stage_rules,$(level))))
+
+# A grade's partition stages also follow the released level's settings.
+$(foreach level,$(GRADE_FLOW_LEVELS),$(eval \
+	$(foreach stage,floorplan pdn scan place groute,build/$(level)/$(stage).odb): flow/$(call design_of,$(level)).tcl))
+$(foreach level,$(GRADE_FLOW_LEVELS),$(eval build/$(level)/floorplan.odb: $(wildcard constraints/$(level)/*.sdc)))
 
 # REPORTS
 build/%/reports/timing_place.rpt: build/%/place.odb flow/timing.tcl
@@ -109,22 +129,26 @@ groute-%: place-% build/%/groute.odb build/%/images/groute_congestion.png
 
 # The top is judged by its own outline, utilization and checks, since the partitions' floorplan targets don't
 # apply to it.
-place-rot_top: build/rot_top/reports/timing_place.rpt build/rot_top/reports/checks_place.rpt \
-		build/rot_top/images/floorplan.png build/rot_top/images/place.png
-	@cat build/rot_top/reports/outline.rpt build/rot_top/reports/utilization.rpt build/rot_top/reports/checks_place.rpt
-	@head -3 build/rot_top/reports/timing_place.rpt
+$(addprefix place-,$(TOP_LEVELS)): place-%: build/%/reports/timing_place.rpt build/%/reports/checks_place.rpt \
+		build/%/images/floorplan.png build/%/images/place.png
+	@cat build/$*/reports/outline.rpt build/$*/reports/utilization.rpt build/$*/reports/checks_place.rpt
+	@head -3 build/$*/reports/timing_place.rpt
 
 # OpenROAD's router, which the picture session runs to fill its heat map, took 32 minutes on the top and found
 # 1,599 overflows where the router found 240, so the top's congestion is read from the router's report alone.
-groute-rot_top: place-rot_top build/rot_top/groute.odb
-	@sed -n '/Final congestion report/,/^Total/p' build/rot_top/reports/groute.rpt
+$(addprefix groute-,$(TOP_LEVELS)): groute-%: place-% build/%/groute.odb
+	@sed -n '/Final congestion report/,/^Total/p' build/$*/reports/groute.rpt
 
 abstracts: $(PARTITION_VIEWS)
 
 layout: $(foreach level,$(FLOW_LEVELS) rot_top,groute-$(level))
 
+# The speed grade's layout through global route, with the partitions' clock trees.
+layout-$(GRADE): $(foreach level,$(GRADE_FLOW_LEVELS) rot_top_$(GRADE),groute-$(level)) \
+	$(foreach level,$(GRADE_FLOW_LEVELS),cts-$(level))
+
 # The lane's flow through placement, held to its constraints, macros and supplies and to the floorplan targets.
 layout-ci: build/rot_lane/reports/checks_place.rpt build/rot_lane/reports/floorplan_check.rpt
 	@cat $^
 
-.PHONY: abstracts layout layout-ci place-rot_top groute-rot_top
+.PHONY: abstracts layout layout-$(GRADE) layout-ci $(addprefix place-,$(TOP_LEVELS)) $(addprefix groute-,$(TOP_LEVELS))

@@ -2,11 +2,17 @@
 # The partitions enter as their abstracts and slow timing views.
 set sdc_file [file join $root_dir constraints rot_top flow.sdc]
 set partition_masters {rot_lane rot_buffer}
+if {![info exists partition_builds]} {
+    set partition_builds {rot_lane rot_lane rot_buffer rot_buffer}
+}
+proc partition_build {partition} {
+    file join $::root_dir build [dict get $::partition_builds $partition]
+}
 set macro_lefs {}
 set macro_libs {}
 foreach partition $partition_masters {
-    lappend macro_lefs [file join $root_dir build $partition views $partition.lef]
-    lappend macro_libs [file join $root_dir build $partition views ${partition}_ss.lib]
+    lappend macro_lefs [file join [partition_build $partition] views $partition.lef]
+    lappend macro_libs [file join [partition_build $partition] views ${partition}_ss.lib]
 }
 set top_layer M7
 

@@ -1,61 +1,73 @@
 # TOP BACK END
 # The top's clock tree, routing and GDS, each stage from the database of the one before. The top reads the
-# partitions by their routed timing views and merges their routed layouts.
+# partitions by their routed timing views and merges their routed layouts. Each top level reads the partitions of
+# its own build folders.
 -include tools/top_backend.mk
 
 TOP_PARTITIONS := rot_lane rot_buffer
-TOP_PARTITION_VIEWS := $(foreach level,$(TOP_PARTITIONS),$(foreach corner,ss tt ff, \
-	build/$(level)/final_views/$(level)_$(corner).lib))
-TOP_PARTITION_LEFS := $(foreach level,$(TOP_PARTITIONS),build/$(level)/final_views/$(level).lef)
+top_partition_views = $(foreach level,$(TOP_PARTITION_BUILDS_$(1)),$(foreach corner,ss tt ff, \
+	build/$(level)/final_views/$(call design_of,$(level))_$(corner).lib))
+top_partition_lefs = $(foreach level,$(TOP_PARTITION_BUILDS_$(1)),build/$(level)/final_views/$(call design_of,$(level)).lef)
+top_partition_gds = $(foreach level,$(TOP_PARTITION_BUILDS_$(1)),build/$(level)/final.gds)
+TOP_PARTITION_VIEWS := $(call top_partition_views,rot_top)
+TOP_PARTITION_LEFS := $(call top_partition_lefs,rot_top)
 TOP_BACKEND_SCRIPTS := flow/rot_top/backend.tcl flow/timing_summary.tcl flow/common.tcl flow/rot_top.tcl
-top_backend_stage = FLOW_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" $(call top_stage,$(1))
-
-# The placement builds the scan enable tree by a script of its own.
-build/rot_top/place.odb: flow/rot_top/scan_enable_tree.tcl
-
-build/rot_top/cts.odb: build/rot_top/place.odb flow/rot_top/cts.tcl $(TOP_BACKEND_SCRIPTS) \
-		$(wildcard constraints/rot_top/*.sdc) $(TOP_PARTITION_VIEWS)
-	$(call top_backend_stage,cts)
-
-build/rot_top/route.odb build/rot_top/route.spef &: build/rot_top/cts.odb flow/rot_top/route.tcl $(TOP_BACKEND_SCRIPTS)
-	$(call top_backend_stage,route)
-
-# The partitions' clock branches are balanced again on the extracted wires of the routed top.
-build/rot_top/final.odb build/rot_top/final.def build/rot_top/final.v build/rot_top/final.spef &: build/rot_top/route.odb \
-		build/rot_top/route.spef flow/rot_top/balance.tcl $(TOP_BACKEND_SCRIPTS)
-	$(call top_backend_stage,balance)
-
-# PARTITION ABSTRACTS
-# Each partition's abstract from its routed database, for the top's GDS and sign-off.
-define top_partition_lef_rule
-build/$(1)/final_views/$(1).lef: build/$(1)/final.odb flow/rot_top/partition_lef.tcl flow/common.tcl flow/$(1).tcl
-	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) $$(call PNR_STAGE,build/$(1)/final_views_lef) flow/rot_top/partition_lef.tcl
-endef
-$(foreach level,$(TOP_PARTITIONS),$(eval $(call top_partition_lef_rule,$(level))))
+top_backend_stage = FLOW_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" $(call top_stage,$(1),$(2))
 
 # GDS
 # KLayout streams the routed DEF, reads the partitions' routed layouts into their cells, and the kit's cell
 # layouts into the rest. The SRAMs inside the partitions have no layout and stay empty.
-TOP_FINISH_LEFS := $(ASAP7_TECH_LEF) $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	$(addprefix $(CURDIR)/,$(TOP_PARTITION_LEFS))
-TOP_FINISH_GDS := $(foreach level,$(TOP_PARTITIONS),$(CURDIR)/build/$(level)/final.gds) \
+top_finish_lefs = $(ASAP7_TECH_LEF) $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(addprefix $(CURDIR)/,$(call top_partition_lefs,$(1)))
+top_finish_gds = $(addprefix $(CURDIR)/,$(call top_partition_gds,$(1))) \
 	$(foreach flavour,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TOP_FINISH_LEFS := $(call top_finish_lefs,rot_top)
+TOP_FINISH_GDS := $(call top_finish_gds,rot_top)
 
-build/rot_top/final.gds: build/rot_top/final.def flow/finish.py $(TOP_PARTITION_LEFS) \
-		$(foreach level,$(TOP_PARTITIONS),build/$(level)/final.gds)
-	klayout -zz -r flow/finish.py -rd def_file=$< -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
-		-rd lef_files="$(TOP_FINISH_LEFS)" -rd gds_files="$(TOP_FINISH_GDS)" \
-		-rd allow_empty='$(FINISH_EMPTY)' -rd out_file=$@ 2>&1 | tee build/rot_top/finish.log; \
-	test $${PIPESTATUS[0]} -eq 0
+define top_backend_rules
+# The placement builds the scan enable tree by a script of its own.
+build/$(1)/place.odb: flow/rot_top/scan_enable_tree.tcl
 
-.PRECIOUS: build/rot_top/cts.odb build/rot_top/route.odb build/rot_top/route.spef build/rot_top/final.odb build/rot_top/final.def build/rot_top/final.v \
-	build/rot_top/final.spef build/rot_top/final.gds $(TOP_PARTITION_LEFS)
+build/$(1)/cts.odb: build/$(1)/place.odb flow/rot_top/cts.tcl $(TOP_BACKEND_SCRIPTS) flow/$(1).tcl \
+		$(wildcard constraints/$(1)/*.sdc constraints/rot_top/*.sdc) $(call top_partition_views,$(1))
+	$$(call top_backend_stage,cts,$(1))
+
+build/$(1)/route.odb build/$(1)/route.spef &: build/$(1)/cts.odb flow/rot_top/route.tcl $(TOP_BACKEND_SCRIPTS) \
+		flow/$(1).tcl
+	$$(call top_backend_stage,route,$(1))
+
+# The partitions' clock branches are balanced again on the extracted wires of the routed top.
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb \
+		build/$(1)/route.spef flow/rot_top/balance.tcl $(TOP_BACKEND_SCRIPTS) flow/$(1).tcl
+	$$(call top_backend_stage,balance,$(1))
+
+build/$(1)/final.gds: build/$(1)/final.def flow/finish.py $(call top_partition_lefs,$(1)) $(call top_partition_gds,$(1))
+	klayout -zz -r flow/finish.py -rd def_file=$$< -rd tech_file=$(ASAP7_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(call top_finish_lefs,$(1))" -rd gds_files="$(call top_finish_gds,$(1))" \
+		-rd allow_empty='$(FINISH_EMPTY)' -rd out_file=$$@ 2>&1 | tee build/$(1)/finish.log; \
+	test $$$${PIPESTATUS[0]} -eq 0
+
+.PRECIOUS: build/$(1)/cts.odb build/$(1)/route.odb build/$(1)/route.spef build/$(1)/final.odb build/$(1)/final.def \
+	build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.gds
+endef
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_backend_rules,$(level))))
+
+# PARTITION ABSTRACTS
+# Each partition's abstract from its routed database, for the top's GDS and sign-off.
+define top_partition_lef_rule
+build/$(1)/final_views/$(call design_of,$(1)).lef: build/$(1)/final.odb flow/rot_top/partition_lef.tcl flow/common.tcl \
+		flow/$(1).tcl
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) $$(call PNR_STAGE,build/$(1)/final_views_lef) flow/rot_top/partition_lef.tcl
+endef
+$(foreach level,$(FLOW_LEVELS) $(GRADE_FLOW_LEVELS),$(eval $(call top_partition_lef_rule,$(level))))
+
+.PRECIOUS: $(foreach level,$(TOP_LEVELS),$(call top_partition_lefs,$(level)))
 
 # PICTURE
-build/rot_top/images/final.png: build/%/images/final.png: build/%/final.def flow/image.tcl
+$(addsuffix /images/final.png,$(addprefix build/,$(TOP_LEVELS))): build/%/images/final.png: build/%/final.def flow/image.tcl
 	$(flow_viewer) -log build/$*/image_final.log flow/image.tcl
 
-build/rot_top/images/final.png: FLOW_PICTURE = final
+$(addsuffix /images/final.png,$(addprefix build/,$(TOP_LEVELS))): FLOW_PICTURE = final
 
 # BUMPS
 # The sign-off configuration feeds each supply net at its bumps: points of its M9 straps under each pad, on a grid
@@ -63,26 +75,32 @@ build/rot_top/images/final.png: FLOW_PICTURE = final
 BUMP_PITCH := 50
 BUMP_PAD := 16
 
-signoff/rot_top.bumps.toml: build/rot_top/final.def scripts/bump_sources.py
+signoff/%.bumps.toml: build/%/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py $< --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) > $@.tmp
 	mv $@.tmp $@
 
 # TARGETS
-# Sign-off reads the configuration named by TOP_SIGNOFF, so that a copy can point to other views.
+# Sign-off of the released top reads the configuration named by TOP_SIGNOFF, so that a copy can point to other
+# views.
 TOP_SIGNOFF ?= signoff/rot_top.toml
+TOP_SIGNOFF_rot_top = $(TOP_SIGNOFF)
+TOP_SIGNOFF_rot_top_$(GRADE) := signoff/rot_top_$(GRADE).toml
 
-cts-rot_top: build/rot_top/cts.odb
-	@cat build/rot_top/reports/clock_arrivals_cts.rpt build/rot_top/reports/timing_cts.rpt
+$(addprefix cts-,$(TOP_LEVELS)): cts-%: build/%/cts.odb
+	@cat build/$*/reports/clock_arrivals_cts.rpt build/$*/reports/timing_cts.rpt
 
-route-rot_top: build/rot_top/final.def
-	@cat build/rot_top/reports/clock_arrivals_final.rpt build/rot_top/reports/timing_final.rpt
+$(addprefix route-,$(TOP_LEVELS)): route-%: build/%/final.def
+	@cat build/$*/reports/clock_arrivals_final.rpt build/$*/reports/timing_final.rpt
 
-gds-rot_top: build/rot_top/final.gds build/rot_top/images/final.png ;
+$(addprefix gds-,$(TOP_LEVELS)): gds-%: build/%/final.gds build/%/images/final.png ;
 
-signoff-rot_top: build/rot_top/final.def build/rot_top/final.gds $(TOP_PARTITION_LEFS) signoff/rot_top.bumps.toml
-	signoff run $(TOP_SIGNOFF) --out build/signoff_rot_top
+define top_signoff_rules
+signoff-$(1): build/$(1)/final.def build/$(1)/final.gds $(call top_partition_lefs,$(1)) signoff/$(1).bumps.toml
+	signoff run $$(TOP_SIGNOFF_$(1)) --out build/signoff_$(1)
 
-slack-rot_top: build/rot_top/final.def build/rot_top/final.gds $(TOP_PARTITION_LEFS)
-	signoff run $(TOP_SIGNOFF) --only slack,electrical --out build/signoff_slack_rot_top
+slack-$(1): build/$(1)/final.def build/$(1)/final.gds $(call top_partition_lefs,$(1))
+	signoff run $$(TOP_SIGNOFF_$(1)) --only slack,electrical --out build/signoff_slack_$(1)
+endef
+$(foreach level,$(TOP_LEVELS),$(eval $(call top_signoff_rules,$(level))))
 
-.PHONY: cts-rot_top route-rot_top gds-rot_top signoff-rot_top slack-rot_top
+.PHONY: $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(TOP_LEVELS)))

@@ -7,7 +7,7 @@ file mkdir $view_dir
 
 if {$view eq "lef"} {
     # ABSTRACT
-    write_abstract $stage [file join $view_dir $level.lef]
+    write_abstract $stage [file join $view_dir $design.lef]
 } else {
     # TIMING VIEW
     # One corner a session, since with several corners loaded the fast view takes the slow clock-to-output.
@@ -21,5 +21,5 @@ if {$view eq "lef"} {
     read_sdc [file join $root_dir constraints $level views.sdc]
     source [file join $platform_dir setRC.tcl]
     estimate_parasitics -placement
-    write_timing_model -library_name ${level}_$view -cell_name $level [file join $view_dir ${level}_$view.lib]
+    write_timing_model -library_name ${design}_$view -cell_name $design [file join $view_dir ${design}_$view.lib]
 }

@@ -41,9 +41,17 @@ if {[llength [lsearch -all -glob $names hold*]] == 0} {
 }
 set placed [expr {([dict get $cells cell_area] + [dict get $cells macro_area]) / $core_area}]
 set planned [expr {$placed + $pending / $core_area}]
-judge utilization [expr {abs($planned - $utilization) <= 0.01}] [format \
-    "%.1f%% with %.1f points of tree and hold allowance (placed %.1f%%), target %.0f%% +- 1" \
-    [expr {100 * $planned}] [expr {100 * $pending / $core_area}] [expr {100 * $placed}] [expr {100 * $utilization}]]
+# A speed grade keeps the released outline and may fill it up to its own bound.
+if {[info exists utilization_bound]} {
+    judge utilization [expr {$planned <= $utilization_bound}] [format \
+        "%.1f%% with %.1f points of tree and hold allowance (placed %.1f%%), bound %.0f%%" \
+        [expr {100 * $planned}] [expr {100 * $pending / $core_area}] [expr {100 * $placed}] \
+        [expr {100 * $utilization_bound}]]
+} else {
+    judge utilization [expr {abs($planned - $utilization) <= 0.01}] [format \
+        "%.1f%% with %.1f points of tree and hold allowance (placed %.1f%%), target %.0f%% +- 1" \
+        [expr {100 * $planned}] [expr {100 * $pending / $core_area}] [expr {100 * $placed}] [expr {100 * $utilization}]]
+}
 
 # KEEP-OUTS
 # Every macro has its halo, and no row reaches into it.

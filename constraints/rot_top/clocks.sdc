@@ -16,10 +16,10 @@ set_timing_derate -late -net_delay 1.05
 
 # CROSSINGS
 # Core to ring passes a synchronizer, with the data held until the handshake ends, so one core period bounds it.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk] $functional_period
 # Core to ring has no hold relation, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Ring to core passes a synchronizer, with the data held until the handshake ends, so one core period bounds it.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] 1176
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk] $functional_period
 # Ring to core has no hold relation, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

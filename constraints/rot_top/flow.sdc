@@ -1,5 +1,6 @@
 set core_period 1176
 set ring_period 10000
+set functional_period 1176
 source [file join [file dirname [info script]] clocks.sdc]
 
 # The scan shift enable is left free, so that repair also sees the shift paths.

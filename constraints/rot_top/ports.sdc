@@ -5,12 +5,12 @@ set ring_outside [at_mean_arrival ring_clk]
 # RESETS
 # core_rst_n is asynchronous and enters a reset synchronizer, so only its wire to the first stage is bounded.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $functional_period
 # core_rst_n has no hold relation to core_clk at its synchronizer.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n is asynchronous and enters a reset synchronizer, so only its wire to the first stage is bounded.
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 1176
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $functional_period
 # ring_rst_n has no hold relation to ring_clk at its synchronizer.
 set_false_path -hold -from [get_ports ring_rst_n]
 

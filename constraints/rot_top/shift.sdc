@@ -1,5 +1,6 @@
 set core_period 10000
 set ring_period 10000
+set functional_period 1176
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Shift mode holds the scan shift enable high.

@@ -7,7 +7,7 @@ set partition_view_dir final_views
 
 proc macro_corner_libs {view} {
     lmap partition $::partition_masters {
-        file join $::root_dir build $partition $::partition_view_dir ${partition}_$view.lib
+        file join [partition_build $partition] $::partition_view_dir ${partition}_$view.lib
     }
 }
 
@@ -22,7 +22,7 @@ proc read_corner_spef {path} {
 # A partition's registers see the clock at its pin plus the partition's own mean insertion, which its timing view
 # session wrote into its log at each corner.
 proc partition_insertion {partition view} {
-    set log [open [file join $::root_dir build $partition final_views_$view.log]]
+    set log [open [file join [partition_build $partition] final_views_$view.log]]
     set text [read $log]
     close $log
     if {![regexp {mean register clock arrival ([-0-9.]+) ps} $text -> insertion]} {

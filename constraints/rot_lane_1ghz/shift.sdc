@@ -1,0 +1,9 @@
+set core_period 10000
+set typical_only_macro sram_1r1w_128x64
+source [file join [file dirname [info script]] .. partition_clock.sdc]
+
+# Shift mode holds the scan shift enable high.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] .. partition_environment.sdc]
+source [file join [file dirname [info script]] ports.sdc]

@@ -1,0 +1,1 @@
+source [file join $flow_dir rot_buffer_backend.tcl]

@@ -1,0 +1,1 @@
+source [file join $flow_dir rot_lane_backend.tcl]
