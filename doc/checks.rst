@@ -2,23 +2,31 @@ Project checks
 ==============
 
 These checks cover what the sign-off command does not: that the scan chains shift, that the design leaves reset
-with no unknown control output, that the channels between partitions stay narrow, and that the SLVT share stays
-under its cap at every level. Each is a make target that exits non-zero on a fault.
+with no unknown control output, that the channels between partitions stay narrow, that the SLVT share stays
+under its cap at every level, and that ``scan_en`` reaches only scan enable pins. Each is a make target that exits
+non-zero on a fault.
 
-=========================  =====================================================  ===========
-target                     what it judges                                         run time
-=========================  =====================================================  ===========
-``scan-sim-rot_lane``      the lane's four chains in its final netlist            about 7 s
-``scan-sim-rot_buffer``    the buffer's two chains in its final netlist           about 6 s
-``scan-sim-rot_top``       all 21 chains of the top, partitions included          about 20 s
-``scan-sim``               the three above
-``xcheck``                 reset from X, on the RTL and with the partitions'      about 6 s
-                           final netlists
-``xcheck-netlist``         the same bench on the top's own netlist                about 9 s
-``check-channels``         plain channels between partitions in the top's DEF     under 1 s
-``check-slvt``             SLVT share of each level's DEF                         about 1 s
-``checks``                 all of the above but ``xcheck-netlist``                about 40 s
-=========================  =====================================================  ===========
+================================  ====================================================  ===========
+target                            what it judges                                        run time
+================================  ====================================================  ===========
+``scan-sim-rot_lane``             the lane's four chains in its final netlist           about 7 s
+``scan-sim-rot_buffer``           the buffer's two chains in its final netlist          about 6 s
+``scan-sim-rot_top``              all 21 chains of the top, partitions included         about 20 s
+``scan-sim``                      the three above
+``xcheck``                        reset from X, on the RTL and with the partitions'     about 6 s
+                                  final netlists
+``xcheck-netlist``                the same bench on the top's own netlist               about 9 s
+``check-channels``                plain channels between partitions in the top's DEF    under 1 s
+``check-slvt``                    SLVT share of each level's DEF                        about 1 s
+``check-scan-enable-rot_lane``    loads of ``scan_en`` in the lane's final netlist      about 12 s
+``check-scan-enable-rot_buffer``  loads of ``scan_en`` in the buffer's final netlist    about 11 s
+``check-scan-enable-rot_top``     loads of ``scan_en`` in the top, partitions included  about 27 s
+``check-scan-enable``             the three above
+``check-scan-enable-fault``       the scan enable check fails on a lane netlist with    about 13 s
+                                  ``scan_en`` on a NAND2 input
+``checks``                        all of the above but ``xcheck-netlist`` and           about 90 s
+                                  ``check-scan-enable-fault``
+================================  ====================================================  ===========
 
 Results and logs go to ``build/checks/``. Each target reads the layouts as they stand and never runs a stage of
 the flow.
@@ -118,3 +126,59 @@ counts the top with its partitions inside, each partition once for every instanc
 the top with its partitions, has more than 25% SLVT cells (``SLVT_MAX_PCT``).
 
 It counts cells, not area or leakage.
+
+Scan enable loads
+-----------------
+
+``scripts/check_scan_enable.py`` reads a level's final netlist and, for the top, the partitions' final netlists.
+It follows ``scan_en`` from the port through buffers (``BUF`` and ``HB`` cells) and inverters (``INV``), and at the
+top on through each partition instance's ``scan_en`` port into that partition's netlist. Every other pin on these
+nets must be the ``SE`` pin of an ``SDFH`` scan flop or the test enable (``SE``) of an ``ICGx`` clock gate, reached
+through an even number of inverters. The cells are judged by their functions in the slow Liberty files as well as
+by their names, so a buffer must have the function of a buffer there, and a scan flop's ``SE`` must select ``SI``
+when high and ``D`` when low.
+
+The check fails when:
+
+- ``scan_en`` reaches any other pin, an output port, or a net with a second driver.
+- A cell on the nets has no Liberty function, or a function that does not match its name.
+- A partition pin other than its ``scan_en`` input is reached, or a partition has no netlist.
+- A level, or a partition inside the top, has no scan enable load.
+- A netlist or Liberty file is missing.
+
+Each level prints one line with its counts, and ``build/checks/scan_enable_LEVEL.rpt`` lists every fault. The
+netlists are set by ``SCAN_ENABLE_NETLISTS_rot_lane``, ``SCAN_ENABLE_NETLISTS_rot_buffer`` and
+``SCAN_ENABLE_NETLISTS_rot_top``, and the reports go to ``CHECK_DIR``. For the ECO's top, for example::
+
+    make check-scan-enable-rot_top CHECK_DIR=build/checks_engine_status \
+        SCAN_ENABLE_NETLISTS_rot_top="build/rot_top_engine_status/final.v build/rot_lane/final.v build/rot_buffer/final.v"
+
+This check is the written ground for the scan enable exception in the flow's constraints of the top, and of
+the partitions in the 1 GHz grade. Paths from ``scan_en``
+get four core periods for setup with the hold check at the launch edge, and at the top four core periods to
+the ``ring_clk`` registers. The tester holds ``scan_en`` at 0 in the functional mode and changes it only while the
+clocks run at the 10 ns shift period, where the shift mode times it without an exception. That holds only if no
+functional logic reads ``scan_en``. A scan flop's ``SE`` only chooses its scan input and a clock gate's test enable
+only holds its clock open, so with ``scan_en`` at 0 neither can change a functional path. The exception must be
+reviewed whenever this check fails.
+
+``make check-scan-enable-fault`` shows that the check can fail. ``tests/faults/scan_enable_nand.py`` copies the
+lane's final netlist to ``build/checks/scan_enable_fault/``, connects the output of the ``scan_en`` port buffer to
+the ``A`` input of the first NAND2 gate, and passes only when the check fails on that copy and names that pin.
+
+We ran it on the release build at 7cfed45, where every level and the ECO's top pass. Every scan flop and clock gate of each netlist is among
+the loads.
+
+=============================  ==========  ===========  =======  =========  ==========
+level                          scan flops  clock gates  buffers  inverters  partitions
+=============================  ==========  ===========  =======  =========  ==========
+``rot_lane``                   4,472       51           110      111
+``rot_buffer``                 1,933       20           125      52
+``rot_top`` alone              6,473       97           637      0          5
+``rot_top`` with partitions    26,294      321          1,202    496        5
+ECO top alone                  6,507       101          637      0          5
+ECO top with partitions        26,328      325          1,202    496        5
+=============================  ==========  ===========  =======  =========  ==========
+
+Repair built parts of the partitions' ``scan_en`` trees from inverters. Every load sits behind an even number of
+them and sees ``scan_en`` itself.

@@ -20,3 +20,36 @@ check-slvt:
 	python3 scripts/check_slvt.py --max-pct $(SLVT_MAX_PCT) $(SLVT_DEFS)
 
 .PHONY: check-channels check-slvt
+
+# SCAN ENABLE LOADS
+# scan_en is traced through buffers and inverters in each level's final netlist, and at the top on into the
+# partitions' final netlists. Every load must be the scan enable of a scan flop or the test enable of a clock gate,
+# because the flow's constraints give paths from scan_en four core periods on that ground.
+CHECK_DIR ?= build/checks
+SCAN_ENABLE_LEVELS := rot_lane rot_buffer rot_top
+SCAN_ENABLE_NETLISTS_rot_lane ?= build/rot_lane/final.v
+SCAN_ENABLE_NETLISTS_rot_buffer ?= build/rot_buffer/final.v
+SCAN_ENABLE_NETLISTS_rot_top ?= build/rot_top/final.v build/rot_lane/final.v build/rot_buffer/final.v
+SCAN_ENABLE_CHECK = python3 scripts/check_scan_enable.py $(addprefix --lib ,$(SYNTH_CELL_LIBS))
+
+define scan_enable_rule
+check-scan-enable-$(1):
+	@mkdir -p $(CHECK_DIR)
+	$(SCAN_ENABLE_CHECK) --top $(1) --report $(CHECK_DIR)/scan_enable_$(1).rpt $(SCAN_ENABLE_NETLISTS_$(1))
+endef
+$(foreach level,$(SCAN_ENABLE_LEVELS),$(eval $(call scan_enable_rule,$(level))))
+
+check-scan-enable: $(foreach level,$(SCAN_ENABLE_LEVELS),check-scan-enable-$(level))
+
+# The fault target passes only when the check fails on a copy of the lane's netlist with scan_en on a NAND2 input.
+SCAN_ENABLE_FAULT_NETLIST ?= $(SCAN_ENABLE_NETLISTS_rot_lane)
+SCAN_ENABLE_FAULT_COPY ?= $(CHECK_DIR)/scan_enable_fault/rot_lane.v
+
+check-scan-enable-fault:
+	python3 tests/faults/scan_enable_nand.py --netlist $(SCAN_ENABLE_FAULT_NETLIST) --copy $(SCAN_ENABLE_FAULT_COPY) \
+		$(addprefix --lib ,$(SYNTH_CELL_LIBS))
+
+.PHONY: check-scan-enable check-scan-enable-fault $(foreach level,$(SCAN_ENABLE_LEVELS),check-scan-enable-$(level))
+
+# The project checks run this one too.
+checks: check-scan-enable
