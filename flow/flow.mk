@@ -152,3 +152,9 @@ layout-ci: build/rot_lane/reports/checks_place.rpt build/rot_lane/reports/floorp
 	@cat $^
 
 .PHONY: abstracts layout layout-$(GRADE) layout-ci $(addprefix place-,$(TOP_LEVELS)) $(addprefix groute-,$(TOP_LEVELS))
+
+# Setup by path group on a stage after the tree (STAGE, cts by default), for the record of a layout.
+timing-groups-%:
+	$(flow_env) FLOW_STAGE=$(or $(STAGE),cts) $(PNR) -log build/$*/timing_groups_$(or $(STAGE),cts).log flow/timing_groups.tcl \
+		> /dev/null
+	@cat build/$*/reports/timing_groups_$(or $(STAGE),cts).rpt
