@@ -18,6 +18,13 @@ FLAT_TOP_STAGE ?=
 FLAT_TOP_BUILD ?= build/rot_top
 FLAT_TOP_SPEF ?= $(FLAT_TOP_BUILD)/final.spef
 
+# A speed grade's partitions and top constraints.
+FLAT_LANE_BUILD ?= rot_lane
+FLAT_BUFFER_BUILD ?= rot_buffer
+FLAT_CONSTRAINTS ?= rot_top
+flat_env = FLAT_OUT=$(FLAT_DIR) FLAT_LANE_BUILD=$(FLAT_LANE_BUILD) FLAT_BUFFER_BUILD=$(FLAT_BUFFER_BUILD) \
+	FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS)
+
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/*.log $(FLAT_DIR)/top_*
@@ -45,14 +52,14 @@ flat-timing:
 		fi; \
 		stage=cts; \
 		echo "flat: the top is not routed; timing its placed database with the clock tree, with estimated parasitics for its own nets"; \
-		FLAT_OUT=$(FLAT_DIR) FLAT_ESTIMATE=$$database $(FLAT_TIMER) flow/flat_timing.tcl \
+		$(flat_env) FLAT_ESTIMATE=$$database $(FLAT_TIMER) flow/flat_timing.tcl \
 			> $(FLAT_DIR)/top_placed.log 2>&1 || { tail -5 $(FLAT_DIR)/top_placed.log; exit 1; }; \
 		netlist=$(FLAT_DIR)/top_placed.v; spef=$(FLAT_DIR)/top_placed.spef; def=$(FLAT_DIR)/top_placed.def; \
 	fi; \
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 		for corner in $(FLAT_CORNERS); do \
-			FLAT_OUT=$(FLAT_DIR) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_STAGE=$$stage \
+			$(flat_env) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_STAGE=$$stage \
 			FLAT_TOP_NETLIST=$$netlist FLAT_TOP_SPEF=$$spef FLAT_TOP_DEF=$$def \
 			$(FLAT_TIMER) flow/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$${mode}_$$corner.log | grep -E '^(flat|Error)'; \
 			if [ $$? -ne 0 ] || grep -q '^Error' $(FLAT_DIR)/$${mode}_$$corner.log || \

@@ -5,6 +5,15 @@ set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set lib_dir [file join $platform_dir lib NLDM]
 file mkdir $out_dir
 
+# A speed grade names its own build folders for the partitions and its own constraints for the top.
+set partition_builds [dict create rot_lane rot_lane rot_buffer rot_buffer]
+foreach {partition variable} {rot_lane FLAT_LANE_BUILD rot_buffer FLAT_BUFFER_BUILD} {
+    if {[info exists ::env($variable)]} {
+        dict set partition_builds $partition $::env($variable)
+    }
+}
+set constraints_dir [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "rot_top"}]
+
 # A file that the run needs and does not find stops it, so that a missing level is never timed as empty.
 proc require {path} {
     if {![file isfile $path]} {
@@ -37,7 +46,7 @@ if {[info exists ::env(FLAT_ESTIMATE)]} {
         read_liberty $lib
     }
     foreach partition {rot_lane rot_buffer} {
-        read_liberty [require [file join $build_dir $partition final_views ${partition}_ss.lib]]
+        read_liberty [require [file join $build_dir [dict get $partition_builds $partition] final_views ${partition}_ss.lib]]
     }
     read_db [require $::env(FLAT_ESTIMATE)]
     source [file join $platform_dir setRC.tcl]
@@ -77,8 +86,8 @@ proc level_files {level} {
         "flow's routed netlist and SPEF"]
 }
 
-lassign [level_files rot_lane] lane_netlist lane_spef lane_def lane_source
-lassign [level_files rot_buffer] buffer_netlist buffer_spef buffer_def buffer_source
+lassign [level_files [dict get $partition_builds rot_lane]] lane_netlist lane_spef lane_def lane_source
+lassign [level_files [dict get $partition_builds rot_buffer]] buffer_netlist buffer_spef buffer_def buffer_source
 set top_stage $::env(FLAT_TOP_STAGE)
 set top_netlist [require $::env(FLAT_TOP_NETLIST)]
 set top_spef [require $::env(FLAT_TOP_SPEF)]
@@ -121,7 +130,7 @@ read_spef $top_spef
 # CONSTRAINTS
 # The top's SDC of the mode, with the port budgets counted from the mean clock arrival of the built tree.
 set clock_tree_built 1
-read_sdc [require [file join $root_dir constraints rot_top $mode.sdc]]
+read_sdc [require [file join $root_dir constraints $constraints_dir $mode.sdc]]
 set_propagated_clock [all_clocks]
 
 # The SRAMs keep the partitions' 10% derate on their typical view, on delays and on checks, at every corner.
