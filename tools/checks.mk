@@ -58,7 +58,7 @@ xcheck-partitions:
 	@rm -rf $(CHECK_DIR)/xcheck_partitions && mkdir -p $(CHECK_DIR)/xcheck_partitions
 	$(call xcheck_models,partitions,$(XCHECK_PARTITION_NETLISTS))
 	$(call xcheck_run,partitions,-f $(CHECK_DIR)/xcheck_partitions/netlist.f \
-		$(filter-out rtl/rot_lane.v rtl/rot_buffer.v,$(XCHECK_RTL)))
+		$(filter-out %/rot_lane.v %/rot_buffer.v,$(XCHECK_RTL)))
 
 xcheck-netlist: $(filter $(CHECK_DIR)/%,$(CHECK_TOP_NETLIST))
 	@rm -rf $(CHECK_DIR)/xcheck_netlist && mkdir -p $(CHECK_DIR)/xcheck_netlist
