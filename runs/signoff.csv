@@ -13,6 +13,20 @@ rot_buffer,setup_slack_ns,0.136763
 rot_buffer,synth_cells,6774
 rot_buffer,timed_endpoints,9528
 rot_buffer,wire_length_um,131282
+rot_buffer_1ghz,bench_tile_interval_cycles,8202
+rot_buffer_1ghz,bench_tile_pixels,16384
+rot_buffer_1ghz,cell_area_um2,1480.73
+rot_buffer_1ghz,core_area_um2,12909.9
+rot_buffer_1ghz,die_area_um2,13465.4
+rot_buffer_1ghz,excepted_endpoints,0
+rot_buffer_1ghz,exceptions,2
+rot_buffer_1ghz,hold_slack_ns,0.011926
+rot_buffer_1ghz,period_ns,1
+rot_buffer_1ghz,power_mw,61.5019
+rot_buffer_1ghz,setup_slack_ns,0.136678
+rot_buffer_1ghz,synth_cells,6715
+rot_buffer_1ghz,timed_endpoints,9528
+rot_buffer_1ghz,wire_length_um,129207
 rot_lane,bench_tile_interval_cycles,8202
 rot_lane,bench_tile_pixels,16384
 rot_lane,cell_area_um2,2741.45
@@ -27,6 +41,20 @@ rot_lane,setup_slack_ns,0.067286
 rot_lane,synth_cells,13872
 rot_lane,timed_endpoints,18636
 rot_lane,wire_length_um,69766.7
+rot_lane_1ghz,bench_tile_interval_cycles,8202
+rot_lane_1ghz,bench_tile_pixels,16384
+rot_lane_1ghz,cell_area_um2,2742.45
+rot_lane_1ghz,core_area_um2,6300.89
+rot_lane_1ghz,die_area_um2,6735.96
+rot_lane_1ghz,excepted_endpoints,0
+rot_lane_1ghz,exceptions,2
+rot_lane_1ghz,hold_slack_ns,0.010321
+rot_lane_1ghz,period_ns,1
+rot_lane_1ghz,power_mw,12.9708
+rot_lane_1ghz,setup_slack_ns,0.055142
+rot_lane_1ghz,synth_cells,13945
+rot_lane_1ghz,timed_endpoints,18636
+rot_lane_1ghz,wire_length_um,69865.7
 rot_top,bench_tile_interval_cycles,8202
 rot_top,bench_tile_pixels,16384
 rot_top,cell_area_um2,4522.63
