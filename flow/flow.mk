@@ -32,6 +32,13 @@ build/%/place.odb: build/%/scan.odb flow/place.tcl flow/scan_chains.tcl flow/com
 build/%/groute.odb: build/%/place.odb flow/groute.tcl flow/common.tcl flow/%.tcl
 	$(call flow_stage,groute)
 
+# The placement stage writes its DEF beside the database. Make still runs this rule after that stage where it
+# found no DEF when it started, so the rule writes the DEF only where it is missing or older than the database,
+# as for a database copied in from another folder, and never over the stage's own.
+build/%/place.def: build/%/place.odb
+	test $@ -nt $< || { printf '%s\n' 'read_db $<' 'write_def $@.part' | \
+		$(PNR) -log build/$*/place_def.log /dev/stdin > /dev/null && mv $@.part $@; }
+
 # ABSTRACTS
 # Each partition's abstract and its timing view at each corner, written from the placed partition, every view in
 # a session of its own.
@@ -93,7 +100,7 @@ build/%/reports/checks_place.rpt: build/%/place.odb flow/checks.tcl
 	$(flow_env) FLOW_STAGE=place $(PNR) -log build/$*/checks_place.log flow/checks.tcl
 	grep '^check ' build/$*/checks_place.log > $@
 
-build/%/reports/floorplan_check.rpt: build/%/place.odb scripts/check_floorplan.tcl flow/common.tcl flow/%.tcl \
+build/%/reports/floorplan_check.rpt: build/%/place.def scripts/check_floorplan.tcl flow/common.tcl flow/%.tcl \
 		signoff/%.limits.toml
 	$(flow_env) FLOW_DEF=build/$*/place.def $(VIEWER) -log build/$*/floorplan_check.log scripts/check_floorplan.tcl
 	grep '^check ' build/$*/floorplan_check.log > $@
@@ -103,7 +110,7 @@ build/%/reports/floorplan_check.rpt: build/%/place.odb scripts/check_floorplan.t
 build/%/images/floorplan.png: build/%/floorplan.odb flow/image.tcl
 	$(flow_viewer) -log build/$*/image_floorplan.log flow/image.tcl
 
-build/%/images/place.png: build/%/place.odb flow/image.tcl
+build/%/images/place.png: build/%/place.def flow/image.tcl
 	$(flow_viewer) -log build/$*/image_place.log flow/image.tcl
 
 build/%/images/groute_congestion.png: build/%/groute.odb flow/image.tcl
@@ -113,9 +120,10 @@ build/%/images/floorplan.png: FLOW_PICTURE = floorplan
 build/%/images/place.png: FLOW_PICTURE = place
 build/%/images/groute_congestion.png: FLOW_PICTURE = groute
 
-.PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb build/%/groute.odb \
-	build/%/reports/timing_place.rpt build/%/reports/checks_place.rpt build/%/reports/floorplan_check.rpt \
-	build/%/images/floorplan.png build/%/images/place.png build/%/images/groute_congestion.png
+.PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb build/%/place.def \
+	build/%/groute.odb build/%/reports/timing_place.rpt build/%/reports/checks_place.rpt \
+	build/%/reports/floorplan_check.rpt build/%/images/floorplan.png build/%/images/place.png \
+	build/%/images/groute_congestion.png
 
 # TARGETS
 floorplan-%: build/%/floorplan.odb build/%/images/floorplan.png ;

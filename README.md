@@ -136,11 +136,14 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model's tests, the sign-off command's function checks (lock, design, bench) on every level with
-coverage at the top and on release 1.1's ECO configuration with the patched RTL and bench, both top-level benches
-with the design's assertions enabled (the patched one with its exact probe), the bank latency bench, the lane's
-flow through placement with its constraint, macro and supply checks and the floorplan check, equivalence of that
-placed netlist with the RTL, early sign-off of every level, and the mutants of the top and the buffer. A clean clone of 35dd3d0
-took 36 minutes at 4 threads, with a whole sign-off build running beside it.
+coverage at the top and on release 1.1's ECO configuration with the patched RTL and bench, the lock and design
+checks of the 1 GHz grade's three configurations, both top-level benches with the design's assertions enabled
+(the patched one with its exact probe), the bank latency bench, the lane's flow through placement with its
+constraint, macro and supply checks and the floorplan check, equivalence of that placed netlist with the RTL,
+early sign-off of every level of both grades, and the mutants of the top and the buffer. The grade's partitions
+are placed for their early runs, and the grade's top reads their views. The steps write only their own files, so
+CI runs them side by side with `make -j4 test THREADS=4`. A clean clone took 23 minutes at four jobs of two
+threads, with layout runs loading the machine beside it, and the top's mutants ran for nearly all of that time.
 
 `make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, applies
 release 1.1's ECO to the released top (`make eco-engine_status`) and runs its sign-off, and then the project's own
