@@ -43,32 +43,4 @@ build/%/equiv/pass: build/%/place.odb build/%/synth.v $(wildcard rtl/*.v) tools/
 		echo "equivalence of $*: exit $$status, and only 0 passes"; exit 1; }
 	touch $@
 
-# EARLY SIGN-OFF
-# Constraints and taps of every level before routing. The partitions are judged on the DEF of their placed
-# database and the top on its synthesized netlist, since CI places no top. EARLY_INPUT_rot_top can name a placed
-# DEF of the top instead. The top reads each partition's abstract and timing views.
-EARLY_LEVELS := rot_lane rot_buffer rot_top
-EARLY_INPUT_rot_lane := build/rot_lane/place.def
-EARLY_INPUT_rot_buffer := build/rot_buffer/place.def
-EARLY_INPUT_rot_top ?= build/rot_top/synth.v
-EARLY_VIEWS := $(foreach part,rot_lane rot_buffer,build/$(part)/views/$(part).lef \
-	$(foreach corner,ss tt ff,build/$(part)/views/$(part)_$(corner).lib))
-
-# The top's configuration names the routed partition views; early runs read the placed ones.
-EARLY_DEFINES_rot_top := -D views=views
-
-$(addprefix early-,$(EARLY_LEVELS)): early-%: signoff/%.toml signoff/%.limits.toml
-	signoff run signoff/$*.toml -j $(THREADS) $(EARLY_DEFINES_$*) --early $(EARLY_INPUT_$*) --out build/signoff_early_$*
-
-early-rot_lane: $(EARLY_INPUT_rot_lane)
-early-rot_buffer: $(EARLY_INPUT_rot_buffer)
-early-rot_top: $(EARLY_INPUT_rot_top) $(EARLY_VIEWS)
-
-early: $(addprefix early-,$(EARLY_LEVELS))
-
-# The placement stage writes this DEF beside its database. The rule writes it again from the database where make
-# rebuilt the database or finds no DEF.
-build/%/place.def: build/%/place.odb
-	printf '%s\n' 'read_db $<' 'write_def $@' | $(PNR) -log build/$*/place_def.log /dev/stdin > /dev/null
-
-.PHONY: early $(addprefix early-,$(EARLY_LEVELS)) $(addprefix equiv-,$(EQUIV_LEVELS))
+.PHONY: $(addprefix equiv-,$(EQUIV_LEVELS))
