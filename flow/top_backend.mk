@@ -36,9 +36,11 @@ build/$(1)/route.odb build/$(1)/route.spef &: build/$(1)/cts.odb flow/rot_top/ro
 		flow/$(1).tcl
 	$$(call top_backend_stage,route,$(1))
 
-# The partitions' clock branches are balanced again on the extracted wires of the routed top.
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb \
-		build/$(1)/route.spef flow/rot_top/balance.tcl $(TOP_BACKEND_SCRIPTS) flow/$(1).tcl
+# The partitions' clock branches are balanced again on the extracted wires of the routed top. A top with a timing
+# ECO writes the balanced layout for it.
+build/$(1)/$(TOP_BALANCED_$(1)).odb build/$(1)/$(TOP_BALANCED_$(1)).def build/$(1)/$(TOP_BALANCED_$(1)).v \
+		build/$(1)/$(TOP_BALANCED_$(1)).spef &: build/$(1)/route.odb build/$(1)/route.spef flow/rot_top/balance.tcl \
+		$(TOP_BACKEND_SCRIPTS) flow/$(1).tcl
 	$$(call top_backend_stage,balance,$(1))
 
 build/$(1)/final.gds: build/$(1)/final.def flow/finish.py $(call top_partition_lefs,$(1)) $(call top_partition_gds,$(1))
@@ -48,9 +50,19 @@ build/$(1)/final.gds: build/$(1)/final.def flow/finish.py $(call top_partition_l
 	test $$$${PIPESTATUS[0]} -eq 0
 
 .PRECIOUS: build/$(1)/cts.odb build/$(1)/route.odb build/$(1)/route.spef build/$(1)/final.odb build/$(1)/final.def \
-	build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.gds
+	build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.gds build/$(1)/$(TOP_BALANCED_$(1)).odb \
+	build/$(1)/$(TOP_BALANCED_$(1)).def build/$(1)/$(TOP_BALANCED_$(1)).v build/$(1)/$(TOP_BALANCED_$(1)).spef
 endef
+TOP_BALANCED_rot_top := final
+TOP_BALANCED_rot_top_$(GRADE) := balanced
 $(foreach level,$(TOP_LEVELS),$(eval $(call top_backend_rules,$(level))))
+
+# TIMING ECO
+# The grade's last setup misses are repaired on the routed and balanced database, as a stage of its own.
+build/rot_top_$(GRADE)/final.odb build/rot_top_$(GRADE)/final.def build/rot_top_$(GRADE)/final.v \
+		build/rot_top_$(GRADE)/final.spef &: build/rot_top_$(GRADE)/balanced.odb build/rot_top_$(GRADE)/balanced.spef \
+		flow/rot_top/timing_eco.tcl $(TOP_BACKEND_SCRIPTS) flow/rot_top_$(GRADE).tcl
+	$(call top_backend_stage,timing_eco,rot_top_$(GRADE))
 
 # PARTITION ABSTRACTS
 # Each partition's abstract from its routed database, for the top's GDS and sign-off.

@@ -44,6 +44,10 @@ proc port_register_clock_pins {} {
     set inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tdest[*] m_axis_tready}]
     set outputs [get_ports {s_axis_tready s_axis_lane_ready[*] m_axis_tdata[*] m_axis_tvalid m_axis_tlast \
         m_axis_tdest[*]}]
+    registers_on_ports $inputs $outputs
+}
+
+proc registers_on_ports {inputs outputs} {
     set clock_pins {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         dict set clock_pins [get_full_name [$pin instance]] $pin
@@ -76,13 +80,50 @@ proc clock_arrivals {} {
             dict set arrivals $name [$inst getName] [expr {[pin_arrival [$inst getName]/$::macro_clock_pin $name] + \
                 [partition_insertion $master $view]}]
         }
+        foreach group [port_branch_names] {
+            set sum 0.0
+            set pins [port_branch_clock_pins $group]
+            foreach pin $pins {
+                set sum [expr {$sum + [pin_arrival $pin $name]}]
+            }
+            dict set arrivals $name $group [expr {$sum / [llength $pins]}]
+        }
     }
     return $arrivals
 }
 
+# PORT REGISTER BRANCHES
+# Where the level has them, the registers on each group of stream ports hang on a clock branch of their own,
+# whose leaf nets are named after the group.
+proc port_branch_names {} {
+    expr {[info exists ::port_branch_groups] ? [dict keys $::port_branch_groups] : {}}
+}
+
+proc port_branch_clock_pins {group} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match ${group}_clock_leaf_* [$net getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no registers on the clock branch of $group"
+    }
+    return $pins
+}
+
 # The partitions aim midway between the top's registers and those of them on port paths, which sign-off holds
-# to the mean.
+# to the mean. Where the port registers have branches of their own, these are balanced too, and every branch
+# aims at the top's mean.
 proc reference_arrival {arrivals} {
+    if {[llength [port_branch_names]]} {
+        return [dict get $arrivals top]
+    }
     expr {([dict get $arrivals top] + [dict get $arrivals ports]) / 2.0}
 }
 

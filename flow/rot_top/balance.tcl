@@ -5,6 +5,7 @@ read_corner_spef [file join $build_dir route.spef]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set partitions [concat [find_macros rot_lane *] [find_macros rot_buffer *]]
+set branches [concat [lmap partition $partitions {$partition getName}] [port_branch_names]]
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -15,10 +16,10 @@ foreach {layer adjustment} $layer_adjustments {
 # lies nearest the top's at both corners, by the delay that its own last buffer has at each corner.
 set arrivals [report_clock_arrivals route]
 
-proc delay_chain {partition} {
+proc delay_chain {name} {
     set chain {}
     foreach inst [$::block getInsts] {
-        if {[regexp "^[$partition getName]_clock_delay_(\[0-9\]+)\$" [$inst getName]]} {
+        if {[regexp "^${name}_clock_delay_(\[0-9\]+)\$" [$inst getName]]} {
             lappend chain $inst
         }
     }
@@ -30,9 +31,8 @@ proc buffer_delay {inst corner} {
 }
 
 set plan {}
-foreach partition $partitions {
-    set name [$partition getName]
-    set chain [delay_chain $partition]
+foreach name $branches {
+    set chain [delay_chain $name]
     set end [$block findInst ${name}_clock_end]
     set reference [expr {[llength $chain] ? [lindex $chain end] : $end}]
     set best_count 0
@@ -50,36 +50,48 @@ foreach partition $partitions {
     }
     puts [format "balance: %s %+d delay buffers, off the top by %.1f ps at worst" $name $best_count $best_error]
     if {$best_count != 0} {
-        dict set plan $partition $best_count
+        dict set plan $name $best_count
     }
 }
 
 # A branch that keeps its buffers is tuned finer by the threshold voltage of its delay buffers, one at a time, each
 # to the flavour that brings its partition nearest the top. The cells share one outline, so no wire changes.
-proc partition_error {partition arrivals} {
+proc branch_arrival {name corner} {
+    if {$name in [port_branch_names]} {
+        set sum 0.0
+        set pins [port_branch_clock_pins $name]
+        foreach pin $pins {
+            set sum [expr {$sum + [pin_arrival $pin $corner]}]
+        }
+        return [expr {$sum / [llength $pins]}]
+    }
+    set partition [$::block findInst $name]
+    set view [lindex [dict get $::corners $corner] 1]
+    set master [[$partition getMaster] getName]
+    expr {[pin_arrival $name/$::macro_clock_pin $corner] + [partition_insertion $master $view]}
+}
+
+proc partition_error {name arrivals} {
     set error 0.0
     dict for {corner setting} $::corners {
-        set view [lindex $setting 1]
-        set master [[$partition getMaster] getName]
-        set arrival [expr {[pin_arrival [$partition getName]/$::macro_clock_pin $corner] + \
-            [partition_insertion $master $view]}]
+        set arrival [branch_arrival $name $corner]
         set error [expr {max($error, abs($arrival - [reference_arrival [dict get $arrivals $corner]]))}]
     }
     return $error
 }
 
 set swapped 0
-foreach partition $partitions {
-    if {[dict exists $plan $partition]} {
+foreach name $branches {
+    if {[dict exists $plan $name]} {
         continue
     }
-    foreach buffer [delay_chain $partition] {
+    foreach buffer [delay_chain $name] {
         set best_master [$buffer getMaster]
-        set best_error [partition_error $partition $arrivals]
+        set best_error [partition_error $name $arrivals]
         $buffer setDoNotTouch 0
         foreach flavour $delay_flavours {
             $buffer swapMaster [$db findMaster $flavour]
-            set error [partition_error $partition $arrivals]
+            set error [partition_error $name $arrivals]
             if {$error < $best_error - 0.5} {
                 set best_error $error
                 set best_master [$buffer getMaster]
@@ -91,7 +103,7 @@ foreach partition $partitions {
         }
     }
     puts [format "balance: %s off the top by %.1f ps at worst after the flavour of its delay buffers" \
-        [$partition getName] [partition_error $partition $arrivals]]
+        $name [partition_error $name $arrivals]]
 }
 
 proc unprotect {inst} {
@@ -116,11 +128,10 @@ if {[dict size $plan]} {
     set touched {}
     set added {}
     set index 0
-    dict for {partition count} $plan {
-        set name [$partition getName]
+    dict for {name count} $plan {
         set end [$block findInst ${name}_clock_end]
         for {set step 0} {$step < abs($count)} {incr step} {
-            set chain [delay_chain $partition]
+            set chain [delay_chain $name]
             if {$count < 0} {
                 # The last buffer of the chain goes, and its loads move to the net that fed it.
                 set buffer [lindex $chain end]
@@ -186,19 +197,28 @@ if {[dict size $plan]} {
 }
 
 # FINAL
-# The database and the DEF are written ahead of extraction, which drops the router's patches.
+# The database and the DEF are written ahead of extraction, which drops the router's patches. A level with a
+# timing ECO writes them for that stage.
 foreach inst [$block getInsts] {
     if {[regexp {_clock_(driver|end|delay_[0-9]+|delay_eco_[0-9]+)$} [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-save_final_layout
+set output final
+if {[info exists eco_setup_margin]} {
+    set output balanced
+    save_stage $output
+    write_def [file join $build_dir $output.def]
+    write_verilog [file join $build_dir $output.v]
+} else {
+    save_final_layout
+}
 
 # TIMING
 # One set of extraction rules serves both corners, and each corner reads it.
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef [file join $build_dir final.spef]
-read_corner_spef [file join $build_dir final.spef]
-report_clock_arrivals final
-report_corners final
+write_spef [file join $build_dir $output.spef]
+read_corner_spef [file join $build_dir $output.spef]
+report_clock_arrivals $output
+report_corners $output
 report_design_area

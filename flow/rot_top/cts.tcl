@@ -57,7 +57,66 @@ foreach inst $partitions {
     [$end findITerm A] connect $trunk
     [$end findITerm Y] connect $leaf
     $pin connect $leaf
-    dict set branch_ends $inst $end
+    dict set branch_ends $name $end
+}
+
+# PORT REGISTER BRANCHES
+# Where the level asks for them, the registers on each group of stream ports leave the tree for a branch like a
+# partition's, so that the balance below can hold their mean arrival to the top's at both corners. The branch
+# ends in a hub at the group's centre, which feeds a leaf driver for every few registers along the edge.
+foreach {group ports} [expr {[info exists port_branch_groups] ? $port_branch_groups : {}}] {
+    lassign $ports input_patterns output_patterns
+    set registers {}
+    foreach pin [registers_on_ports [get_ports -quiet $input_patterns] [get_ports -quiet $output_patterns]] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        lassign [$inst getLocation] x y
+        lappend registers [list $inst $y $x]
+    }
+    if {[llength $registers] == 0} {
+        error "no registers on the ports of $group"
+    }
+    set registers [lsort -integer -index 1 $registers]
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign $register inst y x
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set driver [place_buffer $partition_clock_buffer ${group}_clock_driver $port_x $port_y]
+    set hub [place_buffer $partition_clock_buffer ${group}_clock_end [expr {$sum_x / [llength $registers]}] \
+        [expr {$sum_y / [llength $registers]}]]
+    set trunk [net_named ${group}_clock_trunk]
+    set hub_net [net_named ${group}_clock]
+    [$driver findITerm A] connect $port_net
+    [$driver findITerm Y] connect $trunk
+    [$hub findITerm A] connect $trunk
+    [$hub findITerm Y] connect $hub_net
+    set leaf_index 0
+    for {set first 0} {$first < [llength $registers]} {incr first $port_branch_cluster} {
+        set cluster [lrange $registers $first [expr {$first + $port_branch_cluster - 1}]]
+        set cluster_x 0
+        set cluster_y 0
+        foreach register $cluster {
+            lassign $register inst y x
+            incr cluster_x $x
+            incr cluster_y $y
+        }
+        set leaf_driver [place_buffer $port_branch_leaf_buffer ${group}_clock_leaf_driver_$leaf_index \
+            [expr {$cluster_x / [llength $cluster]}] [expr {$cluster_y / [llength $cluster]}]]
+        set leaf [net_named ${group}_clock_leaf_$leaf_index]
+        [$leaf_driver findITerm A] connect $hub_net
+        [$leaf_driver findITerm Y] connect $leaf
+        foreach register $cluster {
+            set clock_pin [[lindex $register 0] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+        }
+        incr leaf_index
+    }
+    dict set branch_ends $group $hub
+    puts "tree: [llength $registers] registers on the $group stream ports moved to a branch with $leaf_index leaf drivers"
+
 }
 detailed_placement
 global_connect
@@ -114,7 +173,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$gap <= max($balance_tolerance, $step / 2)} {
         break
     }
-    set end [dict get $branch_ends [$block findInst $earliest_name]]
+    set end [dict get $branch_ends $earliest_name]
     add_delay [$end findITerm A] ${earliest_name}_clock_delay_$delay_index
     incr delay_index
     detailed_placement
@@ -130,7 +189,7 @@ set arrivals [report_clock_arrivals balanced]
 
 # The branches and delay buffers keep their cells and wires through repair.
 foreach inst [$block getInsts] {
-    if {[regexp {_clock_(driver|end|delay_[0-9]+)$|^tree_delay_} [$inst getName]]} {
+    if {[regexp {_clock_(driver|end|delay_[0-9]+|leaf_driver_[0-9]+)$|^tree_delay_} [$inst getName]]} {
         $inst setDoNotTouch 1
         [[$inst findITerm Y] getNet] setDoNotTouch 1
     }

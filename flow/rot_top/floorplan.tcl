@@ -103,7 +103,12 @@ foreach unit $unit_regions {
     set members 0
     foreach inst [$block getInsts] {
         set inst_name [$inst getName]
-        set member [string match $pattern $inst_name]
+        set member 0
+        foreach unit_pattern $pattern {
+            if {[string match $unit_pattern $inst_name]} {
+                set member 1
+            }
+        }
         foreach exclusion $exclusions {
             if {[string match $exclusion $inst_name]} {
                 set member 0
