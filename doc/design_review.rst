@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it: o
 errors and mode changes, and the budgets. Each row below is a fault that a case showed, with the fix taken into
 the plan and the test or run that covers it. A second reading of the plan against the requirements added rows
 S1 to S5. Row S7 is a review of the power plan's change for the 2.5% and 0.5% split, which tried to break it.
-Rows E1 onward review the release 1.1 engine status change by working cases through it.
+Rows E1 onward review the release 1.1 engine status change by working cases through it. Rows G1 to G5 review the
+1 GHz speed grade of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +316,51 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        it at FF. The counts sit with the output side's flops at the merger, and the single-cycle paths to the read
        multiplexer met timing without an extra stage.
      - ECO sign-off setup at SS and hold at FF in modes func and shift, with the skew of the new sinks
+   * - G1
+     - The flow derives each partition's outline from its netlist at 56%. The lane sits at a rounding edge: a
+       core 0.06% larger is one row pair taller, which shrinks the top's south row channel from 5.40 to 3.78 um.
+       The grade's netlist at 1 GHz, with its sizing, threshold voltage changes and hold repair, would move the
+       outline and the top's floorplan with it, and the 56% +- 1 check would fail on area that the grade needs.
+     - high
+     - The grade's settings pin the released core of each partition, so die, core, rows, pins and macros are
+       release 1.1's at every level. The specification bounds the grade at 58% (the same die, so the same die
+       cost), and the floorplan check holds the grade to it and release 1.1 to 56% +- 1.
+     - floorplan check on the grade's placements (lane 55.3%, buffer 56.0%); the sign-off goals on the released
+       die areas; the grade's sign-off utilization figures
+   * - G2
+     - The top times a partition by views written from the router's extraction, so its minimum-period check at a
+       partition's clock pin reads the router's timing. At release 1.1 the top's check at ``u_lane0/clk`` read
+       +54.0 ps where the lane's own sign-off read +67.3 ps. A partition signed off at +5 ps could fail the top.
+     - medium
+     - The specification sets the margin: a partition's router setup slack at SS, with which its views are
+       written, is at least +20 ps. It was +54.1 and +58.4 ps at release 1.1 and is +48.3 and +106.8 ps in the
+       grade.
+     - the partitions' routing stage timing reports; the grade top's sign-off (minimum period at every partition
+       clock pin)
+   * - G3
+     - A trial that stops at placement misses what costs the most at 1 GHz: the skew that paths lose after the
+       tree, and the stream port paths, which met after the tree and failed by 7 ps only on the routed top.
+     - medium
+     - The trial ran release 1.1's scripts at 1.000 ns through the clock tree and routing at every level and
+       recorded the worst paths by group, the skew each lost, total negative slack and global route overflow.
+       The plan came from those paths.
+     - the trial's record; ``make timing-groups-LEVEL``
+   * - G4
+     - The partitions' flow constraints time ``scan_en`` as a functional input at the partition budget, which
+       sign-off never times (held at 0 in mode func, 6 ns in mode shift). At 1 GHz that target headed the
+       buffer's paths after the tree (+3.1 ps) and made repair size trees of 2,000 to 4,500 sinks for it.
+     - medium
+     - The grade's partition flow constraints give ``scan_en`` four core periods, as the top's do, with the reason
+       beside the exception. The proof is that ``scan_en`` reaches only scan enable pins, which a project check
+       shows on every netlist and fails on a planted load.
+     - ``make check-scan-enable`` and ``check-scan-enable-fault``; the grade's checks; sign-off in mode shift
+   * - G5
+     - The grade changes scripts that release 1.1 also runs (the top's floorplan, tree, balance and the views'
+       naming), so a change meant for the grade can silently change the released layouts. A GDS digest cannot
+       show it, since a GDS carries its write time.
+     - medium
+     - Every grade-only step is switched on by a setting that only the grade's settings hold, and the shared
+       scripts' other changes keep release 1.1's operations and their order. Release 1.1 is rebuilt from a clean
+       clone, and its DEF, netlist and SPEF digests are compared with the release record,
+       and its GDS by a layout XOR.
+     - the rebuild comparison in the release 1.2 record

@@ -435,3 +435,62 @@ Cells
     At the first synthesis, before scan, tree and repair: 13,872 cells a lane, 6,774 in the buffer and 11,954 in
     the top's own logic, 74,216 in all against the plan's 111,000. ``TILE_W`` stays at 128, the widest allowed,
     which is the nearest to the planned 20,000 cells a lane.
+
+1 GHz speed grade
+-----------------
+
+Release 1.2 builds the same design again for a 1.000 ns core clock. Function, bench, memories, outlines, pins and
+cell caps are release 1.1's, and the top is built from the RTL with the engine status change from its synthesis
+on. The grade's levels are ``rot_lane_1ghz``, ``rot_buffer_1ghz`` and ``rot_top_1ghz``, with build folders of their
+own, and the modules keep their names. Release 1.1 is built and signed off beside it, unchanged.
+
+Clocks and ports
+    ``core_clk`` runs at 1.000 ns in mode ``func`` and 10 ns in mode ``shift``, with the same uncertainty and
+    derates as at 850 MHz. The stream and ring ports keep their delays (470 ps in and out on ``s_axis``, 650 ps on
+    ``m_axis``, 4.0 and 5.0 ns on the ring), since the neighbours' logic and wires set them. The top's scan ports
+    get half the period, 500 ps, in mode ``func``. The crossing and reset bounds follow the core period (1,000 ps).
+
+Throughput
+    A tile still takes 8,202 cycles, so the grade gives a tile every 8.2 us against 9.6 us at 850 MHz.
+
+Partition budgets
+    The 40/20/40 split stays, so a partition port carries 600 ps of input and output delay at 1.000 ns, 6 ns in
+    mode ``shift``, and a minimum output delay of -40 ps. At 850 MHz the worst stage between a lane and the buffer
+    left over 400 ps in flat timing, and the split does not bind at 1 GHz either: the lanes and the buffer meet
+    their 400 ps inside, and every lane-to-buffer stage has over 500 ps of setup slack in the grade's flat timing.
+    The budgets hold in all four lane placements for the same reason as at 850 MHz.
+
+Outline and utilization
+    The die, core, rows, pins and macros of every level are release 1.1's. The partitions' settings pin the
+    released core, since the outline that the flow would derive from the grade's netlist at 56% lies at a rounding
+    edge: 0.06% more area makes the lane one row pair taller and shrinks the top's south row channel from 5.40 to
+    3.78 um. What threshold voltage changes, sizing and hold repair add at 1 GHz may fill a partition up to 58%,
+    with the tree and hold allowances counted as for release 1.1. The die is the same, so the die cost is too. The
+    bound gives those additions 2 points, where release 1.0's repair added 1.3 points to the lane between
+    placement (55.1% with allowances) and routing (56.4%). The floorplan check holds the grade to 58% and release
+    1.1 to 56% +- 1.
+
+Timing views
+    The top times a partition by its views, which are written from the router's own extraction, so the top's
+    minimum-period check at a partition's clock pin reads the router's worst internal path and not the
+    partition's sign-off. At release 1.1 the lane's router read +54.1 ps and its sign-off +67.3 ps, and the top's
+    check at ``u_lane0/clk`` read +54.0 ps. A partition is therefore routed until the router's setup slack at SS,
+    with which its views are written, is at least +20 ps, the setup margin that repair aims at. At release 1.1
+    that slack was +54.1 ps in the lane and +58.4 ps in the buffer. In the grade it is +48.3 ps and +106.8 ps.
+
+Scan enable in the partitions
+    The partitions' flow constraints give paths from ``scan_en`` four core periods, as the top's do, so that repair
+    no longer builds trees of 2,000 to 4,500 sinks for a functional-period target that sign-off never times. Four
+    periods less the 600 ps input delay leave 3.4 ns inside a partition, within the 4 ns that the shift mode's
+    6 ns budget leaves. The exception rests on ``scan_en`` reaching only scan enable pins, which
+    ``make check-scan-enable`` proves on every netlist.
+
+Clocks at the top
+    At 1 GHz the stream ports' paths lost to the tree on both checks: the output registers behind ``m_axis_tready``
+    saw the clock 29 ps before the top's mean at SS and 17 ps after it at FF. The registers on each edge's stream
+    ports therefore hang on a clock branch of their own (one for the west edge, one for the east), which the
+    balance holds to the top's mean at SS and FF like a partition's branch, before and after routing. The status
+    registers that sample the stream ports sit in the dispatcher's and the merger's regions at the pins. The top
+    keeps the partitions' hold margin of 12 ps, since the stream inputs' hold padding lies on the trunk ahead of
+    all their loads. A timing ECO on the routed and balanced database removes the tree buffers that the branches
+    left without loads and repairs the last setup misses on the extracted wires.

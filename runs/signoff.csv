@@ -71,6 +71,22 @@ rot_top,synth_cells,11954
 rot_top,tile_interval_128_cycles,8202
 rot_top,timed_endpoints,28242
 rot_top,wire_length_um,304117
+rot_top_1ghz,bench_tile_interval_cycles,8202
+rot_top_1ghz,bench_tile_pixels,16384
+rot_top_1ghz,cell_area_um2,4636.54
+rot_top_1ghz,core_area_um2,26712.1
+rot_top_1ghz,die_area_um2,55109.3
+rot_top_1ghz,excepted_endpoints,120
+rot_top_1ghz,exceptions,10
+rot_top_1ghz,hold_slack_ns,0.010211
+rot_top_1ghz,max_delays_ns,1
+rot_top_1ghz,period_ns,1
+rot_top_1ghz,power_mw,117.403
+rot_top_1ghz,setup_slack_ns,0.022906
+rot_top_1ghz,synth_cells,12185
+rot_top_1ghz,tile_interval_128_cycles,8202
+rot_top_1ghz,timed_endpoints,28386
+rot_top_1ghz,wire_length_um,318256
 rot_top_engine_status,bench_tile_interval_cycles,8202
 rot_top_engine_status,bench_tile_pixels,16384
 rot_top_engine_status,cell_area_um2,4631.21

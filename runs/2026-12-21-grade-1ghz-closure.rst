@@ -1,0 +1,133 @@
+1 GHz grade: closing the levels
+===============================
+
+After the trial (its own record) the partitions closed with one change and the top with three. Each layout below
+is a whole layout of the level from the stage named, on the grade's partitions of commit 1445ba5 (``scan_en``
+with four periods in their flow constraints), judged at the router's timing after detailed routing and, for the
+adopted layouts, by sign-off.
+
+Partitions
+----------
+
+``scan_en`` took the top's four-period treatment in the partitions' flow constraints (commit 1445ba5), and the
+partitions were routed again with release 1.1's scripts otherwise.
+
+==========  ======================  ======================  =====================================
+level       router, SS setup        sign-off setup / hold   sign-off
+==========  ======================  ======================  =====================================
+lane        +48.3 ps (was +53.3)    +55.1 ps / +10.3 ps     SIGNOFF PASS (28 checks, ``--record``)
+buffer      +106.8 ps (was +72.2)   +136.7 ps / +11.9 ps    SIGNOFF PASS (28 checks, ``--record``)
+==========  ======================  ======================  =====================================
+
+The buffer's worst path is no longer ``scan_en``. The first whole runs failed only on ``record``, as a new
+configuration has no recorded figures, and the runs with ``--record`` passed.
+
+Top
+---
+
+The trial's top missed setup on ``m_axis_tready`` into the output registers. Reading the path at both corners
+showed why: the reference register of the port delays arrived 14 ps after the mean, the capture registers 29 ps
+before it at SS and 17 ps after it at FF, and the 10% between late and early derates on about 400 ps of insertion
+added 40 ps at SS. With the capture registers late at FF, hold repair put two or three hold buffers (56 to 83 ps
+at SS) on the trunk ahead of all 66 loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - router after detailed routing, setup SS / hold FF
+     - route stage overflow
+     - result
+   * - x0
+     - the trial's scripts on the new partitions
+     - -32.3 / +1.2 ps
+     - 51 edges
+     - ``m_axis_tready`` misses by 32 ps
+   * - x1
+     - the top's hold margin from 20 to 12 ps, the partitions' value
+     - +1.6 / +2.0 ps
+     - 62
+     - adopted for a first sign-off: SIGNOFF slack check PASS at +2.3 / +2.2 ps; flat timing failed at
+       -7.8 ps (``u_engine_status.out_ready``, 118 um from its pin) and on a partition clock spread of 20.0 ps
+   * - x3
+     - x1 with tree clusters of 30 sinks and 40 um
+     - -14.2 / +5.8 ps
+     - 70
+     - dropped
+   * - y1, y2
+     - x1 with the tree builder's useful skew of 25 ps, and with a skew limit of 25 ps
+     - the same tree as x1
+     - 
+     - dropped: the builder reports that its reserve for routing already takes the limit
+   * - y3
+     - x1 with BUFx16f at the tree's root
+     - not finished
+     -
+     - stopped for p1
+   * - p3
+     - x1 with the status registers that sample the ports in the dispatcher's and the merger's regions
+     - -12.9 / +5.9 ps after the balance
+     - 81
+     - dropped
+   * - p1
+     - p3 with the port registers on branches of their own, balanced to the mean of the top and the ports
+     - -30.8 / +4.3 ps
+     - 
+     - dropped: the reference fell with the port registers, and the balance delayed the whole tree by 50 ps
+   * - p2
+     - p1 with every branch balanced to the top's mean
+     - +12.4 / +7.7 ps
+     - 30
+     - flat timing +11.5 / +0.4 ps, failed on seven tree buffers left without loads
+   * - top5 (adopted)
+     - p2 with the port branches balanced again after routing, and a timing ECO that removes the unloaded tree
+       buffers and repairs setup on the extracted wires
+     - +17.9 / +11.9 ps
+     - 30
+     - flat timing PASS at +15.3 / +10.3 ps
+
+Removing the unloaded tree buffers in the tree stage itself (layout top4) changed the tree enough that the routed
+top missed by 27 ps on the output ports, with three hold buffers on each output, so the removal moved to the
+ECO, which works on the routed database and touches 1,076 cells and 2,114 nets.
+
+Global route overflow
+---------------------
+
+The rule that detailed routing starts with no gcell edge over capacity is not met. The adopted top ends its routing
+stage's global route with 30 edges over (21 on M3), all in the south row channel between x = 60 and 160 um, as in
+release 1.0 and 1.1. The channel holds the repeater chains of the streams that cross the die there and of the ring
+bus; most nets at the overflowed edges are chains of slew repair and setup repair buffers.
+
+================================================================  ==========================  ==========
+attempt                                                           overflow, routing stage     setup SS
+================================================================  ==========================  ==========
+the trial (release 1.1's scripts)                                 76                          -7.0 ps
+port registers on their own branches, status registers at pins    30                          +12.4 ps
+register file in a region in the north row channel                198                         -238.8 ps
+================================================================  ==========================  ==========
+
+The register file in the north row channel (187 cells) drew the ring's data and the lanes' configuration across
+the middle row and failed both counts, so it was dropped. Release 1.0's sixteen layouts of ten other kinds are in
+its congestion record. Detailed routing cleared the 30 edges, and sign-off's routing and DRC checks pass.
+
+Sign-off of the adopted top
+---------------------------
+
+The whole run of ``rot_top_1ghz`` on top5 (with ``--record``, its first) ended SIGNOFF PASS with 29 checks:
+setup +22.9 ps at SS, hold +10.2 ps at FF, port register skew 28.2 ps, top grid drop 2.19% of the 2.5%, 117.4 mW
+in the workload at 1 GHz. ``levels`` read both grade partitions' runs as PASS. Flat timing across both levels
+passed at +15.3 ps setup and +10.3 ps hold, with the partitions' clock arrivals within 9.1 ps of each other, and
+every project check passed on the grade (``make checks-1ghz``): scan shift through 4, 2 and 21 chains, the
+four-state reset check on the patched RTL, with the grade's partitions and on the top's netlist, channels of 7.992
+and 5.40 um, SLVT at 0.41%, 0.02% and 4.61% (1.59% flat), and ``scan_en`` reaching only scan enable pins.
+
+The floorplan check reads 55.4% (lane) and 55.9% (buffer) against the grade's bound of 58%. Run with a bound of
+55% in a scratch copy of the lane's settings it failed on utilization, as it should.
+
+Not done
+--------
+
+- No layout held the top's hold margin at 20 ps with the port branches.
+- The timing ECO repairs setup with the flow's constraints; it does not target hold, which the router read at
+  +11.9 ps at FF after it.
