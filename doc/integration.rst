@@ -13,6 +13,11 @@ configuration. Its module, ports, pins, outline and partitions are release 1.0's
 1.0's, unchanged. The figures of release 1.0 (the release build at a635f81) stand in the two tables of the section
 Sign-off figures, and the top's figures of release 1.1 in its subsection Release 1.1 top.
 
+The 1 GHz grade is handed off by the same rules into ``build/handoff_1ghz/``, with a manifest of its own
+(``make handoff-1ghz`` builds it alone). Its top is ``rot_top_1ghz`` itself, not an ECO. Its files are named by
+level (``rot_lane_1ghz``, ``rot_buffer_1ghz`` and ``rot_top_1ghz``), and the modules inside keep the names
+``rot_lane``, ``rot_buffer`` and ``rot_top``.
+
 Outlines and pins
 -----------------
 

@@ -1,53 +1,110 @@
 # HAND-OFF
-# The views that chip integration receives, copied into build/handoff from the routed levels, their whole sign-off
-# runs and flat timing, with a manifest of every file. A view that rests on a sign-off run is handed off only when
-# that run ended PASS or OPEN and, where the run read the file, only if it is still the file that was read.
-HANDOFF_DIR := build/handoff
-HANDOFF_RECORDS := build/handoff_records
-HANDOFF_PARTITIONS := rot_lane rot_buffer
+# The views that chip integration receives, copied from the routed levels, their whole sign-off runs and flat
+# timing, with a manifest of every file. Each grade is handed off by the same rules into a folder of its own with
+# its own manifest: release 1.1 into build/handoff and the 1 GHz grade into build/handoff_$(GRADE). A view that
+# rests on a sign-off run is handed off only when that run ended PASS or OPEN and, where the run read the file,
+# only if it is still the file that was read.
+HANDOFF_GRADES := release $(GRADE)
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIB_CORNERS := ss tt ff
+HANDOFF_COMPARE := lane_buffer_ports.tsv lane_buffer_summary.tsv
 
-# From release 1.1 the top handed off is the engine status ECO of the released top, signed off by its own run.
-HANDOFF_TOP := rot_top_$(ECO)
-HANDOFF_TOP_BUILD := $(ECO_BUILD)
-HANDOFF_LEVELS := $(HANDOFF_PARTITIONS) $(HANDOFF_TOP)
-TOP_REPORT := build/signoff_$(HANDOFF_TOP)/report.json
-HANDOFF_FLAT_DIR := build/flat_$(ECO)
-HANDOFF_FLAT_REPORT := $(HANDOFF_FLAT_DIR)/flat_timing.rpt
+# Release 1.1 hands off the engine status ECO of the released top, signed off by its own run. The ECO keeps the
+# released top's limits, constraints and partitions, and starts from its layout.
+HANDOFF_DIR_release := build/handoff
+HANDOFF_TAG_release :=
+HANDOFF_PARTITIONS_release := rot_lane rot_buffer
+HANDOFF_TOP_release := rot_top_$(ECO)
+HANDOFF_TOP_BUILD_release := $(ECO_BUILD)
+HANDOFF_TOP_LEVEL_release := rot_top
+HANDOFF_LAYOUT_BUILDS_release := build/rot_lane build/rot_buffer build/rot_top $(ECO_BUILD)
+HANDOFF_FLAT_DIR_release := build/flat_$(ECO)
+HANDOFF_FLAT_OPTIONS_release :=
 
-handoff_record = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) record \
-	--target $(1) --source $(2) --corner '$(3)' $(if $(4),--report $(4)) $@
-handoff_copy = @mkdir -p $(@D) && cp $(2) $@ && $(call handoff_record,$(1),$(2),$(3),$(4))
+# The grade hands off its own top, with its partitions and constraints as flat-timing-$(GRADE) times them.
+HANDOFF_DIR_$(GRADE) := build/handoff_$(GRADE)
+HANDOFF_TAG_$(GRADE) := -$(GRADE)
+HANDOFF_PARTITIONS_$(GRADE) := $(GRADE_FLOW_LEVELS)
+HANDOFF_TOP_$(GRADE) := rot_top_$(GRADE)
+HANDOFF_TOP_BUILD_$(GRADE) := build/rot_top_$(GRADE)
+HANDOFF_TOP_LEVEL_$(GRADE) := rot_top_$(GRADE)
+HANDOFF_LAYOUT_BUILDS_$(GRADE) := $(addprefix build/,$(GRADE_FLOW_LEVELS)) build/rot_top_$(GRADE)
+HANDOFF_FLAT_DIR_$(GRADE) := build/flat_$(GRADE)
+HANDOFF_FLAT_OPTIONS_$(GRADE) := FLAT_LANE_BUILD=rot_lane_$(GRADE) FLAT_BUFFER_BUILD=rot_buffer_$(GRADE) \
+	FLAT_CONSTRAINTS=rot_top_$(GRADE)
+
+# Each folder names its files by level. The manifest finds a level's SRAMs by its module, so the grade's levels
+# are passed to it with their modules' names.
+define handoff_grade_variables
+HANDOFF_RECORDS_$(1) := $$(HANDOFF_DIR_$(1))_records
+HANDOFF_COMPARE_FLAT_$(1) := $$(HANDOFF_DIR_$(1))_compare_flat
+HANDOFF_LEVELS_$(1) := $$(HANDOFF_PARTITIONS_$(1)) $$(HANDOFF_TOP_$(1))
+HANDOFF_TOP_REPORT_$(1) := build/signoff_$$(HANDOFF_TOP_$(1))/report.json
+HANDOFF_FLAT_REPORT_$(1) := $$(HANDOFF_FLAT_DIR_$(1))/flat_timing.rpt
+HANDOFF_COMPARE_FILES_$(1) := $$(addprefix $$(HANDOFF_DIR_$(1))/compare/,$$(HANDOFF_COMPARE))
+HANDOFF_COMPARE_SOURCE_$(1) := $$(HANDOFF_FLAT_DIR_$(1))+$$(HANDOFF_COMPARE_FLAT_$(1))+$$(dir $$(HANDOFF_TOP_REPORT_$(1)))timing
+HANDOFF_MODULES_$(1) := $$(strip $$(foreach level,$$(HANDOFF_LEVELS_$(1)), \
+	$$(if $$(filter-out $$(level),$$(call design_of,$$(level))),$$(level)=$$(call design_of,$$(level)))))
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_variables,$(grade))))
+
+handoff_constraints = $(sort $(wildcard constraints/$(1)/*.sdc constraints/$(call design_of,$(1))/*.sdc))
+handoff_record = $(call handoff_manifest,$(1)) record --target $(2) --source $(3) --corner '$(4)' \
+	$(if $(5),--report $(5)) $@
+handoff_manifest = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR_$(1)) --records $(HANDOFF_RECORDS_$(1))
+handoff_module_options = $(if $(HANDOFF_MODULES_$(1)), $(patsubst %,--module %,$(HANDOFF_MODULES_$(1))))
+handoff_flat_options = $(if $(HANDOFF_FLAT_OPTIONS_$(1)), $(HANDOFF_FLAT_OPTIONS_$(1)))
+handoff_flat_arguments = FLAT_DIR=$(HANDOFF_FLAT_DIR_$(1)) \
+	FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD_$(1))$(call handoff_flat_options,$(1))
+handoff_corner = $(subst ff,FF,$(subst tt,TT,$(subst ss,SS,$(1))))
+handoff_copy = @mkdir -p $(@D) && cp $(3) $@ && $(call handoff_record,$(1),$(2),$(3),$(4),$(5))
 
 # SIGN-OFF RUNS
 # Each level's whole run, the partitions first, as in make signoff. The top's run also reads its bump table,
 # which is written from its final DEF, so the DEF stands for it here.
-build/signoff_rot_lane/report.json: build/rot_lane/final.def build/rot_lane/final.gds signoff/rot_lane.toml \
-		signoff/rot_lane.limits.toml $(wildcard constraints/rot_lane/*.sdc constraints/*.sdc)
-	$(MAKE) signoff-rot_lane
+define handoff_partition_run
+build/signoff_$(1)/report.json: build/$(1)/final.def build/$(1)/final.gds signoff/$(1).toml \
+		signoff/$(1).limits.toml $(call handoff_constraints,$(1)) $(wildcard constraints/*.sdc)
+	$$(MAKE) signoff-$(1)
+endef
 
-build/signoff_rot_buffer/report.json: build/rot_buffer/final.def build/rot_buffer/final.gds signoff/rot_buffer.toml \
-		signoff/rot_buffer.limits.toml $(wildcard constraints/rot_buffer/*.sdc constraints/*.sdc)
-	$(MAKE) signoff-rot_buffer
+define handoff_top_run
+$(HANDOFF_TOP_REPORT_$(1)): $(HANDOFF_TOP_BUILD_$(1))/final.def $(HANDOFF_TOP_BUILD_$(1))/final.gds \
+		signoff/$(HANDOFF_TOP_$(1)).toml signoff/$(HANDOFF_TOP_LEVEL_$(1)).limits.toml \
+		$(call handoff_constraints,$(HANDOFF_TOP_LEVEL_$(1))) $(call top_partition_lefs,$(HANDOFF_TOP_LEVEL_$(1))) \
+		$(call top_partition_views,$(HANDOFF_TOP_LEVEL_$(1))) \
+		$(foreach level,$(HANDOFF_PARTITIONS_$(1)),build/signoff_$(level)/report.json)
+	$$(MAKE) signoff-$(HANDOFF_TOP_$(1))
+endef
 
-$(TOP_REPORT): $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds signoff/$(HANDOFF_TOP).toml \
-		signoff/rot_top.limits.toml $(wildcard constraints/rot_top/*.sdc) $(TOP_PARTITION_LEFS) $(TOP_PARTITION_VIEWS) \
-		$(foreach level,$(HANDOFF_PARTITIONS),build/signoff_$(level)/report.json)
-	$(MAKE) signoff-$(HANDOFF_TOP)
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_PARTITIONS_$(grade)), \
+	$(eval $(call handoff_partition_run,$(level)))))
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_top_run,$(grade))))
 
 # RUN ORDER
-# A whole run takes up to 36 GB and many threads, so under make -j it must run alone. The runs wait, in the
-# order of HANDOFF_RUNS, for every layout and view that the hand-off builds, and each run for the one before it,
-# so that no layout can start while a run is going. These waits are order-only, since they share out the
-# machine and carry no content. A level added to the hand-off joins by its run's name in HANDOFF_RUNS and its
-# layout's last files in HANDOFF_LAYOUTS.
-HANDOFF_RUNS := rot_lane rot_buffer $(HANDOFF_TOP)
-HANDOFF_REPORTS := $(foreach run,$(HANDOFF_RUNS),build/signoff_$(run)/report.json)
-HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_PARTITIONS) rot_top,build/$(level)/final.def build/$(level)/final.gds) \
-	$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds \
-	$(foreach level,$(HANDOFF_PARTITIONS),$(call FINAL_VIEWS,$(level))) $(TOP_PARTITION_LEFS)
+# A whole run takes up to 36 GB and many threads, so under make -j it must run alone. The runs wait for every
+# layout and view that the hand-off builds, and each run for the one before it, the release's runs first, so
+# that no layout can start while a run is going. Flat timing waits for the last run. These waits are
+# order-only, since they share out the machine and carry no content. A level added to a grade joins by its
+# build folder in the grade's HANDOFF_LAYOUT_BUILDS and its run through the grade's partitions or top.
+define handoff_order_variables
+HANDOFF_RUNS_$(1) := $$(HANDOFF_PARTITIONS_$(1)) $$(HANDOFF_TOP_$(1))
+HANDOFF_LAYOUTS_$(1) := $$(foreach build,$$(HANDOFF_LAYOUT_BUILDS_$(1)),$$(build)/final.def $$(build)/final.gds) \
+	$$(foreach level,$$(HANDOFF_PARTITIONS_$(1)),$$(call FINAL_VIEWS,$$(level))) \
+	$$(call top_partition_lefs,$$(HANDOFF_TOP_LEVEL_$(1)))
+HANDOFF_GOALS_$(1) := handoff-$(1) handoff-flat$$(HANDOFF_TAG_$(1)) handoff-compare$$(HANDOFF_TAG_$(1)) \
+	$$(addprefix handoff-,$$(HANDOFF_LEVELS_$(1))) $$(HANDOFF_DIR_$(1))/% $$(HANDOFF_RECORDS_$(1))/%
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_order_variables,$(grade))))
+
+# A hand-off of one grade alone orders that grade's runs and layouts alone, so that it never rebuilds the other.
+HANDOFF_GOAL_GRADES := $(strip $(foreach grade,$(HANDOFF_GRADES), \
+	$(if $(filter-out $(HANDOFF_GOALS_$(grade)),$(MAKECMDGOALS)),,$(grade))))
+HANDOFF_ORDER := $(or $(HANDOFF_GOAL_GRADES),$(HANDOFF_GRADES))
+HANDOFF_REPORTS := $(foreach grade,$(HANDOFF_ORDER),$(foreach run,$(HANDOFF_RUNS_$(grade)), \
+	build/signoff_$(run)/report.json))
+HANDOFF_LAYOUTS := $(foreach grade,$(HANDOFF_ORDER),$(HANDOFF_LAYOUTS_$(grade)))
 
 handoff_before := $(HANDOFF_LAYOUTS)
 $(foreach report,$(HANDOFF_REPORTS),$(eval $(report): | $(handoff_before))$(eval handoff_before := $(report)))
@@ -59,80 +116,93 @@ $(foreach report,$(HANDOFF_REPORTS),$(eval $(report): | $(handoff_before))$(eval
 # Each mode's SDC is the one that the run timed at each corner, with every port budget resolved to the
 # register nearest the mean clock arrival at that corner.
 define handoff_level_rules
-$(HANDOFF_DIR)/$(1)/$(1).v: build/signoff_$(1)/report.json
-	$$(call handoff_copy,handoff-$(1),build/signoff_$(1)/layout/final.v,-,$$<)
+$(HANDOFF_DIR_$(1))/$(2)/$(2).v: build/signoff_$(2)/report.json
+	$$(call handoff_copy,$(1),handoff-$(2),build/signoff_$(2)/layout/final.v,-,$$<)
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: build/signoff_$(1)/report.json
+$(HANDOFF_DIR_$(1))/$(2)/$(2).spef: build/signoff_$(2)/report.json
 	@for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
-		cmp -s build/signoff_$(1)/parasitics/SS.spef build/signoff_$(1)/parasitics/$$$$corner.spef || \
-			{ echo "handoff: the $$$$corner extraction of $(1) differs from SS, so each corner needs its own file"; \
+		cmp -s build/signoff_$(2)/parasitics/SS.spef build/signoff_$(2)/parasitics/$$$$corner.spef || \
+			{ echo "handoff: the $$$$corner extraction of $(2) differs from SS, so each corner needs its own file"; \
 			exit 1; }; \
 	done
-	$$(call handoff_copy,handoff-$(1),build/signoff_$(1)/parasitics/SS.spef,SS TT FF (one extraction),$$<)
+	$$(call handoff_copy,$(1),handoff-$(2),build/signoff_$(2)/parasitics/SS.spef,SS TT FF (one extraction),$$<)
 
-HANDOFF_FILES_$(1) := $(1).v $(1).spef
+HANDOFF_FILES_$(2) := $(2).v $(2).spef
 endef
 
 define handoff_sdc_rule
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: build/signoff_$(1)/report.json
-	$$(call handoff_copy,handoff-$(1),build/signoff_$(1)/timing/$(2)/$(3)/effective.sdc,$(3),$$<)
+$(HANDOFF_DIR_$(1))/$(2)/$(2)_$(3)_$(4).sdc: build/signoff_$(2)/report.json
+	$$(call handoff_copy,$(1),handoff-$(2),build/signoff_$(2)/timing/$(3)/$(4)/effective.sdc,$(4),$$<)
 
-HANDOFF_FILES_$(1) += $(1)_$(2)_$(3).sdc
+HANDOFF_FILES_$(2) += $(2)_$(3)_$(4).sdc
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level_rules,$(level))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	$(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS_$(grade)), \
+	$(eval $(call handoff_level_rules,$(grade),$(level)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS_$(grade)),$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(grade),$(level),$(mode),$(corner)))))))
 
 # PARTITION ABSTRACTS
 # The routed abstract and its timing view at each corner, checked against the files that the top's sign-off run
-# read, and the port budgets that the partition was signed off against, as a table.
+# read, and the port budgets that the partition was signed off against, as a table. The views in the build
+# folder are named by module.
 define handoff_partition_rules
-$(HANDOFF_DIR)/$(1)/$(1).lef: build/$(1)/final_views/$(1).lef $(TOP_REPORT)
-	$$(call handoff_copy,handoff-$(1),$$<,-,$(TOP_REPORT))
+$(HANDOFF_DIR_$(1))/$(2)/$(2).lef: build/$(2)/final_views/$(call design_of,$(2)).lef $(HANDOFF_TOP_REPORT_$(1))
+	$$(call handoff_copy,$(1),handoff-$(2),$$<,-,$(HANDOFF_TOP_REPORT_$(1)))
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: build/$(1)/final_views/$(1)_%.lib $(TOP_REPORT)
-	$$(call handoff_copy,handoff-$(1),$$<,$$(subst ff,FF,$$(subst tt,TT,$$(subst ss,SS,$$*))),$(TOP_REPORT))
+$(HANDOFF_DIR_$(1))/$(2)/$(2)_%.lib: build/$(2)/final_views/$(call design_of,$(2))_%.lib $(HANDOFF_TOP_REPORT_$(1))
+	$$(call handoff_copy,$(1),handoff-$(2),$$<,$$(call handoff_corner,$$*),$(HANDOFF_TOP_REPORT_$(1)))
 
-$(HANDOFF_DIR)/$(1)/$(1)_budgets.tsv: signoff/$(1).toml signoff/$(1).limits.toml scripts/handoff_budgets.py
+$(HANDOFF_DIR_$(1))/$(2)/$(2)_budgets.tsv: signoff/$(2).toml signoff/$(2).limits.toml scripts/handoff_budgets.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_budgets.py --level $(1) --out $$@ $$<
-	@$$(call handoff_record,handoff-$(1),$$<,-)
+	python3 scripts/handoff_budgets.py --level $(2) --out $$@ $$<
+	@$$(call handoff_record,$(1),handoff-$(2),$$<,-)
 
-HANDOFF_FILES_$(1) += $(1).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$(1)_$(corner).lib) $(1)_budgets.tsv
+HANDOFF_FILES_$(2) += $(2).lef $(foreach corner,$(HANDOFF_LIB_CORNERS),$(2)_$(corner).lib) $(2)_budgets.tsv
 endef
-$(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition_rules,$(level))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_PARTITIONS_$(grade)), \
+	$(eval $(call handoff_partition_rules,$(grade),$(level)))))
 
 # ASSEMBLED TOP
 # Both partitions' GDS merged into the top's, as the top's sign-off run checked it in DRC and LVS.
-$(HANDOFF_DIR)/$(HANDOFF_TOP)/$(HANDOFF_TOP).gds: $(HANDOFF_TOP_BUILD)/final.gds $(TOP_REPORT)
-	$(call handoff_copy,handoff-$(HANDOFF_TOP),$<,-,$(TOP_REPORT))
+define handoff_top_rules
+$(HANDOFF_DIR_$(1))/$(HANDOFF_TOP_$(1))/$(HANDOFF_TOP_$(1)).gds: $(HANDOFF_TOP_BUILD_$(1))/final.gds \
+		$(HANDOFF_TOP_REPORT_$(1))
+	$$(call handoff_copy,$(1),handoff-$(HANDOFF_TOP_$(1)),$$<,-,$(HANDOFF_TOP_REPORT_$(1)))
 
-HANDOFF_FILES_$(HANDOFF_TOP) += $(HANDOFF_TOP).gds
+HANDOFF_FILES_$(HANDOFF_TOP_$(1)) += $(HANDOFF_TOP_$(1)).gds
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_top_rules,$(grade))))
 
 # FLAT TIMING
 # Flat timing reads the partitions' sign-off extractions, so it follows their runs, and it waits for the last
 # run, as in make signoff. It fails on a negative slack or a missing level, and its report is then removed so
 # that the next make runs it again.
-$(HANDOFF_FLAT_REPORT): $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_TOP_BUILD)/final.spef $(HANDOFF_TOP_BUILD)/final.def \
-		flow/flat_timing.tcl $(wildcard constraints/rot_top/*.sdc) \
-		$(foreach level,$(HANDOFF_PARTITIONS),build/$(level)/final.v build/$(level)/final.def \
+define handoff_flat_timing
+$(HANDOFF_FLAT_REPORT_$(1)): $(HANDOFF_TOP_BUILD_$(1))/final.v $(HANDOFF_TOP_BUILD_$(1))/final.spef \
+		$(HANDOFF_TOP_BUILD_$(1))/final.def flow/flat_timing.tcl $(call handoff_constraints,$(HANDOFF_TOP_LEVEL_$(1))) \
+		$(foreach level,$(HANDOFF_PARTITIONS_$(1)),build/$(level)/final.v build/$(level)/final.def \
 			build/signoff_$(level)/report.json) \
 		| $(lastword $(HANDOFF_REPORTS))
-	$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_FLAT_DIR) FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD) || { rm -f $@; exit 1; }
+	$$(MAKE) flat-timing $(call handoff_flat_arguments,$(1)) || { rm -f $$@; exit 1; }
 
-define handoff_flat_rule
-HANDOFF_FLAT += $(addprefix $(1)_$(2),.rpt _ports.rpt _paths.rpt .log)
+$(HANDOFF_DIR_$(1))/flat/flat_timing.rpt: $(HANDOFF_FLAT_REPORT_$(1))
+	$$(call handoff_copy,$(1),handoff-flat$(HANDOFF_TAG_$(1)),$$<,$(FLAT_CORNERS))
 
-$(addprefix $(HANDOFF_DIR)/flat/$(1)_$(2),.rpt _ports.rpt _paths.rpt .log): $(HANDOFF_DIR)/flat/%: $(HANDOFF_FLAT_REPORT)
-	$$(call handoff_copy,handoff-flat,$(HANDOFF_FLAT_DIR)/$$*,$(2))
+HANDOFF_FLAT_$(1) := flat_timing.rpt
 endef
 
-HANDOFF_FLAT := flat_timing.rpt
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call handoff_flat_rule,$(mode),$(corner)))))
+define handoff_flat_rule
+HANDOFF_FLAT_$(1) += $(addprefix $(2)_$(3),.rpt _ports.rpt _paths.rpt .log)
 
-$(HANDOFF_DIR)/flat/flat_timing.rpt: $(HANDOFF_FLAT_REPORT)
-	$(call handoff_copy,handoff-flat,$<,$(FLAT_CORNERS))
+$(addprefix $(HANDOFF_DIR_$(1))/flat/$(2)_$(3),.rpt _ports.rpt _paths.rpt .log): $(HANDOFF_DIR_$(1))/flat/%: \
+		$(HANDOFF_FLAT_REPORT_$(1))
+	$$(call handoff_copy,$(1),handoff-flat$(HANDOFF_TAG_$(1)),$(HANDOFF_FLAT_DIR_$(1))/$$*,$(3))
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_flat_timing,$(grade))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	$(eval $(call handoff_flat_rule,$(grade),$(mode),$(corner))))))
 
 # LIBERTY AGAINST FLAT TIMING
 # Slack at every lane-buffer port of each lane placement, worst over the bus, from the top's sign-off run with
@@ -140,44 +210,53 @@ $(HANDOFF_DIR)/flat/flat_timing.rpt: $(HANDOFF_FLAT_REPORT)
 # runs a second time with the sign-off extraction of the top's own nets, which the sign-off run reads, so that
 # the difference is the partitions' alone. The first comparison is against the flat reports handed off, whose
 # top nets carry the router's extraction.
-HANDOFF_COMPARE_FLAT := build/handoff_compare_flat
-HANDOFF_COMPARE := lane_buffer_ports.tsv lane_buffer_summary.tsv
-HANDOFF_COMPARE_FILES := $(addprefix $(HANDOFF_DIR)/compare/,$(HANDOFF_COMPARE))
+define handoff_compare_rules
+$(HANDOFF_RECORDS_$(1))/compare_flat.done: $(HANDOFF_FLAT_REPORT_$(1)) $(HANDOFF_TOP_REPORT_$(1))
+	@mkdir -p $$(@D)
+	$$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_COMPARE_FLAT_$(1)) FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD_$(1)) \
+		FLAT_TOP_SPEF=$(dir $(HANDOFF_TOP_REPORT_$(1)))parasitics/SS.spef$(call handoff_flat_options,$(1))
+	touch $$@
 
-$(HANDOFF_RECORDS)/compare_flat.done: $(HANDOFF_FLAT_REPORT) $(TOP_REPORT)
-	@mkdir -p $(@D)
-	$(MAKE) flat-timing FLAT_DIR=$(HANDOFF_COMPARE_FLAT) FLAT_TOP_BUILD=$(HANDOFF_TOP_BUILD) \
-		FLAT_TOP_SPEF=$(dir $(TOP_REPORT))parasitics/SS.spef
-	touch $@
-
-$(HANDOFF_COMPARE_FILES) &: $(HANDOFF_FLAT_REPORT) $(HANDOFF_RECORDS)/compare_flat.done $(TOP_REPORT) \
-		scripts/handoff_compare.py
-	@mkdir -p $(HANDOFF_DIR)/compare
-	python3 scripts/handoff_compare.py --flat router=$(HANDOFF_FLAT_DIR) --flat signoff=$(HANDOFF_COMPARE_FLAT) \
-		--signoff-dir $(dir $(TOP_REPORT)) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-		--out $(HANDOFF_DIR)/compare/lane_buffer_ports.tsv --summary $(HANDOFF_DIR)/compare/lane_buffer_summary.tsv
-	@for file in $(HANDOFF_COMPARE_FILES); do \
-		python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) record \
-			--target handoff-compare --source $(HANDOFF_FLAT_DIR)+$(HANDOFF_COMPARE_FLAT)+$(dir $(TOP_REPORT))timing \
-			--corner '$(FLAT_CORNERS)' $$file || exit 1; \
+$(HANDOFF_COMPARE_FILES_$(1)) &: $(HANDOFF_FLAT_REPORT_$(1)) \
+		$(HANDOFF_RECORDS_$(1))/compare_flat.done $(HANDOFF_TOP_REPORT_$(1)) scripts/handoff_compare.py
+	@mkdir -p $(HANDOFF_DIR_$(1))/compare
+	python3 scripts/handoff_compare.py --flat router=$(HANDOFF_FLAT_DIR_$(1)) --flat signoff=$(HANDOFF_COMPARE_FLAT_$(1)) \
+		--signoff-dir $(dir $(HANDOFF_TOP_REPORT_$(1))) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--out $(firstword $(HANDOFF_COMPARE_FILES_$(1))) --summary $(lastword $(HANDOFF_COMPARE_FILES_$(1)))
+	@for file in $(HANDOFF_COMPARE_FILES_$(1)); do \
+		$(call handoff_manifest,$(1)) record \
+			--target handoff-compare$(HANDOFF_TAG_$(1)) --source $(HANDOFF_COMPARE_SOURCE_$(1)) \
+			--corner '$(FLAT_CORNERS)' $$$$file || exit 1; \
 	done
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_compare_rules,$(grade))))
 
 # MANIFEST
-HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(HANDOFF_FILES_$(level)))) \
-	$(addprefix flat/,$(HANDOFF_FLAT)) $(addprefix compare/,$(HANDOFF_COMPARE))
+define handoff_manifest_rules
+HANDOFF_VIEWS_$(1) := $(foreach level,$(HANDOFF_LEVELS_$(1)),$(addprefix $(level)/,$(HANDOFF_FILES_$(level)))) \
+	$(addprefix flat/,$(HANDOFF_FLAT_$(1))) $(addprefix compare/,$(HANDOFF_COMPARE))
 
-$(HANDOFF_DIR)/MANIFEST.tsv: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --records $(HANDOFF_RECORDS) write $(HANDOFF_VIEWS)
+$(HANDOFF_DIR_$(1))/MANIFEST.tsv: $$(addprefix $(HANDOFF_DIR_$(1))/,$$(HANDOFF_VIEWS_$(1))) scripts/handoff_manifest.py
+	$(call handoff_manifest,$(1)) write$(call handoff_module_options,$(1)) $$(HANDOFF_VIEWS_$(1))
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_manifest_rules,$(grade))))
 
 # TARGETS
-$(foreach level,$(HANDOFF_LEVELS),$(eval handoff-$(level): \
-	$(addprefix $(HANDOFF_DIR)/$(level)/,$(HANDOFF_FILES_$(level)))))
+define handoff_targets
+handoff-flat$(HANDOFF_TAG_$(1)): $(addprefix $(HANDOFF_DIR_$(1))/flat/,$(HANDOFF_FLAT_$(1)))
 
-handoff-flat: $(addprefix $(HANDOFF_DIR)/flat/,$(HANDOFF_FLAT))
+handoff-compare$(HANDOFF_TAG_$(1)): $(HANDOFF_COMPARE_FILES_$(1))
+	@cut -f1-9 $(lastword $(HANDOFF_COMPARE_FILES_$(1))) | column -t
 
-handoff-compare: $(HANDOFF_COMPARE_FILES)
-	@cut -f1-9 $(lastword $(HANDOFF_COMPARE_FILES)) | column -t
+handoff-$(1): $(HANDOFF_DIR_$(1))/MANIFEST.tsv handoff-compare$(HANDOFF_TAG_$(1))
 
-handoff: $(HANDOFF_DIR)/MANIFEST.tsv handoff-compare
+.PHONY: handoff-$(1) handoff-flat$(HANDOFF_TAG_$(1)) handoff-compare$(HANDOFF_TAG_$(1)) \
+	$(addprefix handoff-,$(HANDOFF_LEVELS_$(1)))
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_targets,$(grade))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_LEVELS_$(grade)),$(eval handoff-$(level): \
+	$(addprefix $(HANDOFF_DIR_$(grade))/$(level)/,$(HANDOFF_FILES_$(level))))))
 
-.PHONY: handoff handoff-flat handoff-compare $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_GRADES))
+
+.PHONY: handoff

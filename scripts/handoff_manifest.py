@@ -77,8 +77,8 @@ def record(args):
     target.write_text("".join(f"{key}\t{value}\n" for key, value in entry.items()))
 
 
-def sram_view(relative):
-    level = relative.parts[0]
+def sram_view(relative, modules):
+    level = modules.get(relative.parts[0], relative.parts[0])
     srams = LEVEL_SRAMS.get(level, ALL_SRAMS)
     if relative.name.endswith("_budgets.tsv"):
         view, estimate = BUDGET_VIEW
@@ -103,6 +103,7 @@ def write(args):
     handoff = Path(args.dir)
     records = Path(args.records)
     manifest = handoff / "MANIFEST.tsv"
+    modules = dict(pair.split("=", 1) for pair in args.module)
     rows = []
     missing = []
     for path in sorted(handoff.rglob("*")):
@@ -114,7 +115,7 @@ def write(args):
             missing.append(str(relative))
             continue
         entry = dict(line.split("\t", 1) for line in entry_file.read_text().splitlines())
-        srams, view, estimate = sram_view(relative)
+        srams, view, estimate = sram_view(relative, modules)
         rows.append([str(relative), str(path.stat().st_size), sha256(path), entry["make_target"], entry["commit"],
                      entry["source"], entry["signoff"], entry["corner"], srams, view, estimate])
     if missing:
@@ -148,6 +149,7 @@ def main():
     one.add_argument("file")
 
     every = commands.add_parser("write")
+    every.add_argument("--module", action="append", default=[], metavar="LEVEL=MODULE")
     every.add_argument("expect", nargs="*")
 
     args = parser.parse_args()

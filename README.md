@@ -152,7 +152,9 @@ From a clean checkout, `make -j2 signoff THREADS=4` took 69 minutes at e020d25. 
 `make groute-<level>`, `make layout` (every level through global route), `make abstracts`,
 `make route-<level>`, `make gds-<level>`, `make signoff-<level>` (one whole sign-off run), `make checks`
 (`doc/checks.rst`), `make flat-timing` and `make pictures`.
-`make handoff` builds the views for chip integration into `build/handoff/`, with a manifest of every file.
+`make handoff` builds the views for chip integration, release 1.1's into `build/handoff/` and the 1 GHz grade's
+into `build/handoff_1ghz/`, each with a manifest of every file. `make handoff-release` and `make handoff-1ghz`
+build one grade alone.
 
 The project needs the machine's sign-off command, `signoff`, which judges every level against the limits in
 `signoff/`. Synthesis, place and route, simulation and equivalence run on the tools named in `tools/README.rst`,
