@@ -470,6 +470,67 @@ file.
      - ECO: 58 at the incremental global route, all with free tracks; 0 after detailed route
      - 0
      - die 331.99 x 166.00 um
+   * - 1 GHz trial (``runs/2026-12-21-grade-1ghz-trial.rst``)
+     - 7cfed45
+     - rot_lane_1ghz, rot_buffer_1ghz
+     - routed with views
+     - +53.3 (lane), +72.2 (buffer), router
+     - 0
+     - +11.7, +12.1 (router)
+     - 0
+     - 0
+     - released cores
+   * - 1 GHz trial, top (``runs/2026-12-21-grade-1ghz-trial.rst``)
+     - 7cfed45
+     - rot_top_1ghz
+     - routed
+     - -7.0 (router)
+     - -69.4
+     - +13.2 (router)
+     - 76 at the routing stage
+     - 0
+     - die 331.99 x 166.00 um
+   * - 1 GHz partitions, ``scan_en`` with four periods, whole sign-off with ``--record``
+       (``runs/2026-12-21-grade-1ghz-closure.rst``)
+     - 1445ba5
+     - rot_lane_1ghz, rot_buffer_1ghz
+     - GDS, SIGNOFF PASS
+     - +55.1 (lane), +136.7 (buffer)
+     - 0
+     - +10.3, +11.9
+     - 0
+     - 0
+     - utilization 56.4%, 55.2%
+   * - 1 GHz top, layouts x0 to p3 (``runs/2026-12-21-grade-1ghz-closure.rst``)
+     - 1445ba5 to 8562107, scratch settings
+     - rot_top_1ghz
+     - routed
+     - -32.3 to +12.4 (router)
+     - down to -1,133.7
+     - +1.2 to +7.7 (router)
+     - 30 to 81 at the routing stage
+     - 0
+     - die 331.99 x 166.00 um
+   * - 1 GHz top, register file in the north row channel (``runs/2026-12-21-grade-1ghz-closure.rst``)
+     - 8562107, scratch settings
+     - rot_top_1ghz
+     - global route of the routing stage
+     - -238.8 (tree stage)
+     - -7,312.8
+     - +10.8 (tree stage)
+     - 198
+     - n/a
+     - die 331.99 x 166.00 um
+   * - 1 GHz top, adopted layout, whole sign-off with ``--record`` (``runs/2026-12-21-grade-1ghz-closure.rst``)
+     - 8562107
+     - rot_top_1ghz
+     - GDS with the timing ECO, SIGNOFF PASS; flat timing and project checks pass
+     - +22.9 (+17.9 router, +15.3 flat)
+     - 0
+     - +10.2 (+10.3 flat)
+     - 30 at the routing stage, all in the south row channel; 0 after detailed route
+     - 0
+     - die 331.99 x 166.00 um
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for
