@@ -5,7 +5,8 @@ coded as generic regions with template 2 and the MQ arithmetic coder of ITU-T T.
 them, turns them by 0, 90, 180 or 270 degrees clockwise and codes them again for the head formatter. It is built
 in ASAP7 for 850 MHz at the slow corner, as one top level (`rot_top`) around four lane partitions (`rot_lane`,
 each an MQ decoder and encoder with two context SRAMs and strip buffers) and one buffer partition (`rot_buffer`,
-eight tile banks with the crossbars and the rotation).
+eight tile banks with the crossbars and the rotation). A 1 GHz speed grade of the same design is built beside it
+(`rot_lane_1ghz`, `rot_buffer_1ghz`, `rot_top_1ghz`).
 
 ![rot_top after routing](doc/images/rot_top_final.png)
 
@@ -47,7 +48,42 @@ detailed routing, which clears them (14 in release 1.0's routing stage, 58 in th
 estimates; the kit has no antenna rules and no device-level LVS deck; no silicon exists. The open items are listed
 below and in `doc/release.rst`.
 
-## Targets and results
+**1 GHz speed grade, for release 1.2: signed off at every level in the working build of 8562107.** The grade
+builds release 1.1's function, with `ENGINE_STATUS` in the top from its synthesis on, in the released outlines at
+a 1.000 ns core clock. Each of `rot_lane_1ghz`, `rot_buffer_1ghz` and `rot_top_1ghz` ended SIGNOFF PASS in a whole
+run, and flat timing and every project check pass on the grade. The release build from a clean checkout, its
+`--release` runs and its hand-off are not yet recorded, so release 1.2 has no commit yet. The grade's settings,
+constraints and records are in `flow/*_1ghz*.tcl`, `constraints/*_1ghz/`, `signoff/*_1ghz*.toml` and
+`runs/2026-12-21-grade-1ghz-*.rst`, and the specification's section 1 GHz speed grade gives its budgets.
+
+![the 1 GHz grade's routed top](doc/images/rot_top_1ghz_final.png)
+
+The 1 GHz grade's routed top: the same outline, partitions and pins as release 1.1 (layout of 8562107).
+
+## Targets and results, 1 GHz grade
+
+All figures are from the grade's whole sign-off runs on the layouts of 1445ba5 (partitions) and 8562107 (top),
+with flat timing and the project's checks on the same layouts (`runs/2026-12-21-grade-1ghz-closure.rst`).
+
+| target | limit | measured |
+|---|---|---|
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs; `--release` not yet run from a clean checkout |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
+| partition clock arrivals (design review R4) | within 20 ps | within 9.1 ps of each other in flat timing at SS |
+| engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`), 8.2 us a tile |
+| bank read latency, bench and flat timing at 1 GHz | at most 8 cycles, equal | 6 cycles for all 32 lane/bank pairs in the bench, 6 cycles at every lane's farthest bank in flat timing |
+| die area at each level | the released outline | lane 6,736 um2, buffer 13,465 um2, top 55,109 um2, the released dies |
+| utilization of each partition | at most 58% (release 1.1: 56%) | lane 55.4%, buffer 55.9% placed with allowances; 56.4% and 55.2% at sign-off |
+| plain channels between partitions | at most 8 um | 7.992 um and 5.40 um |
+| SLVT share | at most 25% of cells at every level | lane 0.41%, buffer 0.02%, top 4.61%, whole design 1.59% |
+| static IR drop inside each partition | 0.5% a rail | lane 0.28% (VDD) and 0.27% (VSS), buffer 0.43% and 0.41% (estimate) |
+| static IR drop, top grid, fed at the bumps | 2.5% a rail | 2.19% (VDD) and 1.92% (VSS), worst at the buffer (estimate) |
+| power in the workload at 1 GHz | none | lane 12.97 mW, buffer 61.50 mW, top run 117.4 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
+| partition view margin | router's setup at SS at least +20 ps when the views are written | lane +48.3 ps, buffer +106.8 ps |
+| top's global route before detailed routing | no edge over capacity | not met: 30 edges over in the south row channel; detailed routing clears them |
+
+## Targets and results, release 1.1
 
 All figures are from the release 1.1 build at e020d25 unless the row says otherwise. Top-level figures are the
 ECO's top, which is what the hand-off delivers; release 1.0's top rebuilt from the same checkout has release
@@ -106,7 +142,18 @@ Closed:
   (`runs/2026-12-21-partition-view-derate.rst`), and a hand-off whose sign-off runs never overlap a layout under any
   `make -j`.
 
+- The 1 GHz grade at every level in its whole sign-off runs, flat timing and project checks, with the trial and
+  the closure on record, design review rows G1 to G5, a check that `scan_en` reaches only scan enable pins, and
+  the grade's hand-off (`make handoff-1ghz`, 54 views).
+
 Open:
+- The 1 GHz grade's release build: `make signoff` from a clean checkout, `--release` on the grade's three
+  configurations and `make handoff` from that checkout. The comparison of that build's release 1.1 databases with
+  the release record belongs to it.
+- The 1 GHz top's global route ends its routing stage with 30 gcell edges over capacity (21 on M3), all in the
+  south row channel, where the streams that cross the die and the ring bus have their repeater chains. The port
+  branches took it from 62 to 30; a register file region in the north row channel made it 198. Detailed routing
+  clears them and sign-off's routing and DRC checks pass (`runs/2026-12-21-grade-1ghz-closure.rst`).
 - The sign-off bench checks each `ENGINE_STATUS` read against a window of cycles, since it may not reach inside
   the design; only the probe of `make test-assertions-eco` checks the exact cycle. The open flag's term in the
   status cannot be told apart at the ports in this design, and no run takes a lane past 32 packets in flight
