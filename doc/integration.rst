@@ -561,3 +561,43 @@ both.
 
 Not covered by any run, and left to the chip: scan capture and fault coverage, crosstalk delay, and the drop in
 the package and the bumps.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade has the same outlines, pins, supply straps, bumps, resets, scan chains and SRAMs as release 1.1,
+and its top has ``ENGINE_STATUS``. What differs for the chip is the clock, the budgets that follow it, the power
+and drop at 1 GHz, and the views. Its hand-off lies in ``build/handoff_1ghz/``.
+
+========================================  ==============================  ==============================
+item                                      release 1.1                     1 GHz grade
+========================================  ==============================  ==============================
+``core_clk`` in mode func                 1.176 ns                        1.000 ns
+``s_axis_*`` and ``m_axis_*`` delays      470 and 650 ps, min 0           470 and 650 ps, min 0
+``ring_in_*``, ``ring_out_*``             4.0 and 5.0 ns, min 0           4.0 and 5.0 ns, min 0
+top scan ports in mode func               588 ps, min 0                   500 ps, min 0
+resets and crossings, bound               1.176 ns                        1.000 ns
+partition ports in mode func              706 ps, min 0 / -40 ps          600 ps, min 0 / -40 ps
+partition ports in mode shift             6.0 ns, min 0 / -40 ps          6.0 ns, min 0 / -40 ps
+lane power in the workload                10.99 mW                        12.97 mW
+buffer power in the workload              52.41 mW                        61.50 mW
+SRAM allowances                           4.0 mW a bank, 3.0 mW a         4.71 mW a bank, 3.53 mW a
+                                          context SRAM                    context SRAM
+drop inside a partition, worst rail       0.24% (lane), 0.37% (buffer)    0.28% (lane), 0.43% (buffer)
+top grid drop, VDD / VSS                  1.87% / 1.64%                   2.19% / 1.92%
+top setup at SS / hold at FF              +31.6 / +8.6 ps                 +22.9 / +10.2 ps
+flat setup at SS / hold at FF             +24.6 / +8.8 ps                 +15.3 / +10.3 ps
+========================================  ==============================  ==============================
+
+All power and drop figures rest on the SRAMs' typical views and are estimates. The 40/20/40 split of the partition
+budgets holds at 1 GHz with room: in the grade's flat timing every lane-to-buffer stage has at least 497 ps of
+setup slack at SS and 60 ps of hold at FF.
+
+The grade's top hangs the registers of each edge's stream ports on a clock branch of their own, balanced to the
+top's mean arrival at SS and FF, so the stream port budgets count from a mean that the port registers share. The
+port registers lie within 28.2 ps of the mean at SS (limit 50 ps). The partitions' views at 1 GHz agree with flat
+timing at the lane-buffer ports within 12.0 ps in setup and 9.2 ps in hold at SS, against the router's extraction
+of the top, and within 9.3 and 5.5 ps against sign-off's.
+
+The grade's top also ends its routing stage's global route with gcell edges over capacity, 30 of them in the south
+row channel, which detailed routing clears.

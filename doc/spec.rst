@@ -457,7 +457,7 @@ Partition budgets
     The 40/20/40 split stays, so a partition port carries 600 ps of input and output delay at 1.000 ns, 6 ns in
     mode ``shift``, and a minimum output delay of -40 ps. At 850 MHz the worst stage between a lane and the buffer
     left over 400 ps in flat timing, and the split does not bind at 1 GHz either: the lanes and the buffer meet
-    their 400 ps inside, and every lane-to-buffer stage has over 500 ps of setup slack in the grade's flat timing.
+    their 400 ps inside, and every lane-to-buffer stage has at least 497 ps of setup slack in the grade's flat timing.
     The budgets hold in all four lane placements for the same reason as at 850 MHz.
 
 Outline and utilization

@@ -117,7 +117,7 @@ Sign-off of the adopted top
 The whole run of ``rot_top_1ghz`` on top5 (with ``--record``, its first) ended SIGNOFF PASS with 29 checks:
 setup +22.9 ps at SS, hold +10.2 ps at FF, port register skew 28.2 ps, top grid drop 2.19% of the 2.5%, 117.4 mW
 in the workload at 1 GHz. ``levels`` read both grade partitions' runs as PASS. Flat timing across both levels
-passed at +15.3 ps setup and +10.3 ps hold, with the partitions' clock arrivals within 9.1 ps of each other, and
+passed at +15.3 ps setup and +10.3 ps hold, with the partitions' clock arrivals within 14.2 ps of each other at SS and 9.1 ps at FF, and
 every project check passed on the grade (``make checks-1ghz``): scan shift through 4, 2 and 21 chains, the
 four-state reset check on the patched RTL, with the grade's partitions and on the top's netlist, channels of 7.992
 and 5.40 um, SLVT at 0.41%, 0.02% and 4.61% (1.59% flat), and ``scan_en`` reaching only scan enable pins.

@@ -70,7 +70,7 @@ with flat timing and the project's checks on the same layouts (`runs/2026-12-21-
 | sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs; `--release` not yet run from a clean checkout |
 | core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
-| partition clock arrivals (design review R4) | within 20 ps | within 9.1 ps of each other in flat timing at SS |
+| partition clock arrivals (design review R4) | within 20 ps | within 14.2 ps at SS and 9.1 ps at FF in flat timing |
 | engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`), 8.2 us a tile |
 | bank read latency, bench and flat timing at 1 GHz | at most 8 cycles, equal | 6 cycles for all 32 lane/bank pairs in the bench, 6 cycles at every lane's farthest bank in flat timing |
 | die area at each level | the released outline | lane 6,736 um2, buffer 13,465 um2, top 55,109 um2, the released dies |
