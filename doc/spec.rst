@@ -250,6 +250,10 @@ keep a minimum input delay of 0. The top keeps the mean clock arrivals of all pa
 at SS and FF, so a hold margin of 40 ps on one side covers the skew between two partitions. The lane's budgets hold
 in all four of its placements, since a mirrored placement changes no path inside the lane.
 
+At the 1 GHz speed grade's 1.000 ns the same split gives 600 ps of input and output delay at every partition
+port, with the same -40 ps and 0 for hold. The grade's flat timing leaves at least 497 ps of setup slack on every
+stage between a lane and the buffer, so the split holds there too (section 1 GHz speed grade).
+
 Clocks, resets and modes
 ------------------------
 
