@@ -53,3 +53,21 @@ check-scan-enable-fault:
 
 # The project checks run this one too.
 checks: check-scan-enable
+
+# RELEASE 1.1 REBUILT
+# The released databases must come out of a rebuild byte for byte: DEF, netlist and SPEF by their digests, and the
+# GDS, which carries its write time, by a layout XOR against a reference build (REFERENCE, a build folder).
+RELEASE_DIGESTS := runs/release-1.1.sha256
+RELEASE_GDS := rot_lane rot_buffer rot_top rot_top_engine_status
+
+compare-release:
+	sha256sum -c $(RELEASE_DIGESTS)
+	@test -n "$(REFERENCE)" || { echo "compare-release: REFERENCE names no build folder"; exit 1; }
+	@mkdir -p $(CHECK_DIR)
+	for level in $(RELEASE_GDS); do \
+		$(PYTHON_EXE) scripts/gds_xor.py $(REFERENCE)/$$level/final.gds build/$$level/final.gds \
+			> $(CHECK_DIR)/gds_xor_$$level.rpt || { tail -3 $(CHECK_DIR)/gds_xor_$$level.rpt; exit 1; }; \
+		tail -1 $(CHECK_DIR)/gds_xor_$$level.rpt; \
+	done
+
+.PHONY: compare-release
