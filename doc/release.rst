@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 adds a 1 GHz speed grade of release 1.1: the same function, bench, memories, outlines, pins and caps,
+with every level implemented again at a 1.000 ns core clock as ``rot_lane_1ghz``, ``rot_buffer_1ghz`` and
+``rot_top_1ghz``. Release 1.1 stays as released and make still builds it. The grade's top has ``ENGINE_STATUS``
+from its synthesis on. No RTL changed. The specification's section 1 GHz speed grade gives its clocks, budgets,
+outline bound, view margin and the top's clock branches, and the integration notes' section 1 GHz grade its
+budgets, power, drop and views.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - whole sign-off runs in the working build (partitions at 1445ba5, top at 8562107)
+     - SIGNOFF PASS for rot_lane_1ghz (28 checks, setup +55.1 ps, hold +10.3 ps), rot_buffer_1ghz (28, +136.7 /
+       +11.9 ps) and rot_top_1ghz (29, +22.9 / +10.2 ps, drop 2.19% / 1.92%), each with ``--record``
+   * - ``signoff run --release`` in the working build
+     - rot_lane_1ghz SIGNOFF PASS (29 checks); the buffer's and the top's are listed in the release record
+   * - ``make flat-timing-1ghz`` and ``make checks-1ghz``
+     - flat timing PASS (+15.3 ps setup, +10.3 ps hold, bank read 6 cycles at every lane's farthest bank); scan
+       shift through 4, 2 and 21 chains, the four-state reset check three ways, channels, SLVT and ``scan_en``
+       loads all pass
+   * - ``make handoff-1ghz``
+     - 54 views and the manifest (232 MB, 25 estimates); views against flat timing within 12.0 ps in setup and
+       9.2 ps in hold at SS
+   * - release 1.1 rebuilt by the generalized scripts from a clean clone of cdab1aa
+     - every recorded DEF, netlist and SPEF digest equal, and every GDS equal by a per-layer XOR (0 differing
+       shapes on every layer of the lane, the buffer, the top and the ECO's top)
+
+Still to run for the release: ``make signoff`` from a clean checkout of the release commit, ``--release`` on the
+grade's configurations from that checkout, and ``make handoff`` there.
+
+What the grade does not sign off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's global route ends its routing stage with 30 gcell edges over capacity in the south row channel, which
+  detailed routing clears. The rule to start detailed routing with none is not met.
+- Timing, power and drop through the SRAMs rest on their typical-only views and are estimates, as in release 1.1.
+
 Release 1.1
 -----------
 
