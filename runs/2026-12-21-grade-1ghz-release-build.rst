@@ -1,0 +1,62 @@
+1 GHz grade: toward the release build
+=====================================
+
+The grade's scripts change files that release 1.1 also runs, so release 1.1 was rebuilt to show that it still comes
+out as released, and the grade's levels were run with ``--release`` in the working build. The release build of
+1.2 itself, ``make signoff`` from a clean checkout with both grades, was started and had not ended when this
+record was written.
+
+Release 1.1 rebuilt
+-------------------
+
+A clean clone of cdab1aa (the grade's levels, constraints and configurations, and the generalized top and
+partition rules, before the top's port branches) built release 1.1's layouts: ``make -j2 gds-rot_lane
+gds-rot_buffer final-views``, ``make gds-rot_top`` and ``make eco-engine_status``, at 4 threads (92 s, 353 s and
+1,986 s, most of the last in the ECO's patch finder). Every digest in the release record came out equal, and so
+did 89 other files of the same levels against the working build (synthesis netlists, every stage's DEF and
+database, views and the ECO's patch).
+
+=======================================  =================  ==============
+file                                     recorded           rebuilt
+=======================================  =================  ==============
+``build/rot_top/final.def``              157cc8ac63923008   equal
+``build/rot_top/final.v``                b9040d5e631c0c02   equal
+``build/rot_top/final.spef``             4f0b511285fce3a9   equal
+``build/rot_lane/final.def``             2af5e1e65545af79   equal
+``build/rot_buffer/final.def``           c15fe276f1223574   equal
+``build/rot_top_engine_status/final.def``  d414212c682727aa   equal
+``build/rot_top_engine_status/final.v``    0ca170acf8a5db31   equal
+=======================================  =================  ==============
+
+A GDS carries its write time, so each GDS was compared by a per-layer XOR of the flattened top cell against the
+working build's (``scripts/gds_xor.py``): 0 differing shapes and labels on every layer of the lane (29 layers), the
+buffer (33), release 1.0's top (46) and the ECO's top (46). A record-by-record comparison found only the write
+times different. The XOR reported 4,420 differing shapes on a copy of the lane's GDS with one shape moved by 10
+database units, and thousands on the grade's lane against release 1.1's.
+
+The release 1.2 build from a clean clone of 4a28f6c (after the top's port branches and timing ECO, which only the
+grade's settings switch on) reached release 1.0's top at the time of writing: its lane, buffer and top DEF, and
+the top's netlist and SPEF, match the recorded digests (``sha256sum -c runs/release-1.1.sha256``), and the
+release's lane and buffer ended SIGNOFF PASS with the lock compared. ``make compare-release REFERENCE=...`` runs
+both comparisons on a finished build.
+
+Release runs of the grade
+-------------------------
+
+``signoff run --release`` on the grade's configurations, in the working build whose whole runs are in the closure
+record:
+
+==================  ====================================================
+configuration       verdict
+==================  ====================================================
+rot_lane_1ghz       SIGNOFF PASS, 29 checks (record now compared)
+rot_buffer_1ghz     SIGNOFF PASS, 29 checks
+rot_top_1ghz        see the release notes
+==================  ====================================================
+
+Not yet run
+-----------
+
+- ``make signoff`` to its end from a clean checkout of the release commit, with both grades.
+- ``--release`` on the grade's configurations from that checkout.
+- ``make handoff`` from that checkout.
