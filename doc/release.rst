@@ -24,7 +24,7 @@ What has been run
      - SIGNOFF PASS for rot_lane_1ghz (28 checks, setup +55.1 ps, hold +10.3 ps), rot_buffer_1ghz (28, +136.7 /
        +11.9 ps) and rot_top_1ghz (29, +22.9 / +10.2 ps, drop 2.19% / 1.92%), each with ``--record``
    * - ``signoff run --release`` in the working build
-     - rot_lane_1ghz SIGNOFF PASS (29 checks); the buffer's and the top's are listed in the release record
+     - SIGNOFF PASS for rot_lane_1ghz (29 checks), rot_buffer_1ghz (29) and rot_top_1ghz (30)
    * - ``make flat-timing-1ghz`` and ``make checks-1ghz``
      - flat timing PASS (+15.3 ps setup, +10.3 ps hold, bank read 6 cycles at every lane's farthest bank); scan
        shift through 4, 2 and 21 chains, the four-state reset check three ways, channels, SLVT and ``scan_en``

@@ -51,7 +51,7 @@ configuration       verdict
 ==================  ====================================================
 rot_lane_1ghz       SIGNOFF PASS, 29 checks (record now compared)
 rot_buffer_1ghz     SIGNOFF PASS, 29 checks
-rot_top_1ghz        see the release notes
+rot_top_1ghz        SIGNOFF PASS, 30 checks
 ==================  ====================================================
 
 Not yet run

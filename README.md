@@ -67,7 +67,7 @@ with flat timing and the project's checks on the same layouts (`runs/2026-12-21-
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs; `--release` not yet run from a clean checkout |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs, and each also with `--release` in the working build; the release build from a clean checkout is not yet recorded |
 | core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
 | partition clock arrivals (design review R4) | within 20 ps | within 14.2 ps at SS and 9.1 ps at FF in flat timing |
