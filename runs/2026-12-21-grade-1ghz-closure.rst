@@ -111,6 +111,13 @@ The register file in the north row channel (187 cells) drew the ring's data and 
 the middle row and failed both counts, so it was dropped. Release 1.0's sixteen layouts of ten other kinds are in
 its congestion record. Detailed routing cleared the 30 edges, and sign-off's routing and DRC checks pass.
 
+Tracing the nets at the overflowed edges through their buffers gives their ends: 78 join lane 2's output stream
+to the merger, 64 the dispatcher's crossing stream, 75 the ring bus ports, 27 the register file, 18 the
+dispatcher and the merger. The buffer partition takes M1 to M6 over the middle row and M7 is vertical, so every
+east-west signal crosses in a row channel or on M6 over the lanes. The next attempt planned is therefore to route
+lane 2's output stream and the dispatcher's crossing stream on M6 over lanes 2 and 3, with their repeaters placed
+by script at chosen points of the channel rather than by repair along it. It was not made in this session.
+
 Sign-off of the adopted top
 ---------------------------
 
