@@ -35,9 +35,9 @@ times different. The XOR reported 4,420 differing shapes on a copy of the lane's
 database units, and thousands on the grade's lane against release 1.1's.
 
 The release 1.2 build from a clean clone of 4a28f6c (after the top's port branches and timing ECO, which only the
-grade's settings switch on) reached release 1.0's top at the time of writing: its lane, buffer and top DEF, and
-the top's netlist and SPEF, match the recorded digests (``sha256sum -c runs/release-1.1.sha256``), and the
-release's lane and buffer ended SIGNOFF PASS with the lock compared. ``make compare-release REFERENCE=...`` runs
+grade's settings switch on) had reached the ECO at the time of writing: its lane, buffer and top DEF, and the
+top's netlist and SPEF, match the recorded digests (``sha256sum -c runs/release-1.1.sha256``), and rot_lane (29
+checks), rot_buffer (29) and rot_top (30) ended SIGNOFF PASS in whole runs with the lock compared. ``make compare-release REFERENCE=...`` runs
 both comparisons on a finished build.
 
 Release runs of the grade
