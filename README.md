@@ -189,9 +189,9 @@ checks of the 1 GHz grade's three configurations, both top-level benches with th
 constraint, macro and supply checks and the floorplan check, equivalence of that placed netlist with the RTL,
 early sign-off of every level of both grades, and the mutants of the top and the buffer. The grade's partitions
 are placed for their early runs, and the grade's top reads their views. The steps write only their own files, so
-CI runs them side by side with `make -j4 test THREADS=4`. A clean clone of 45b8c4b passed in 24 minutes (1,453 s)
-with an empty home folder, beside a release build and a whole sign-off run, and the top's mutants ran for nearly
-all of that time.
+CI runs them side by side with `make -j4 test THREADS=4`. A clean clone of 3db208d passed in 12 minutes (700 s)
+with an empty home folder beside a release build, and one of 45b8c4b in 24 minutes (1,453 s) beside a release
+build and a whole sign-off run. The top's mutants run for nearly all of that time.
 
 `make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, applies
 release 1.1's ECO to the released top (`make eco-engine_status`) and runs its sign-off, and then the project's own
