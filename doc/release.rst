@@ -36,8 +36,10 @@ What has been run
      - every recorded DEF, netlist and SPEF digest equal, and every GDS equal by a per-layer XOR (0 differing
        shapes on every layer of the lane, the buffer, the top and the ECO's top)
 
-Still to run for the release: ``make signoff`` from a clean checkout of the release commit, ``--release`` on the
-grade's configurations from that checkout, and ``make handoff`` there.
+A clean build of 4a28f6c beside the locked limits (``make -j2 signoff THREADS=4``) signed off release 1.1's half
+again, every level SIGNOFF PASS with the recorded digests and equal GDS, and rebuilt the grade's partitions equal
+to the working build. Still to run for the release: that build to its end, ``--release`` on the grade's
+configurations from a clean checkout, and ``make handoff`` there.
 
 What the grade does not sign off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,9 +35,12 @@ times different. The XOR reported 4,420 differing shapes on a copy of the lane's
 database units, and thousands on the grade's lane against release 1.1's.
 
 The release 1.2 build from a clean clone of 4a28f6c (after the top's port branches and timing ECO, which only the
-grade's settings switch on) had reached the ECO at the time of writing: its lane, buffer and top DEF, and the
-top's netlist and SPEF, match the recorded digests (``sha256sum -c runs/release-1.1.sha256``), and rot_lane (29
-checks), rot_buffer (29) and rot_top (30) ended SIGNOFF PASS in whole runs with the lock compared. ``make compare-release REFERENCE=...`` runs
+grade's settings switch on) finished release 1.1's half. All seven recorded digests match
+(``sha256sum -c runs/release-1.1.sha256``), the four GDS files are equal to the working build's by the XOR (0
+differing shapes and labels on every layer), and the whole runs ended SIGNOFF PASS with the lock compared:
+rot_lane (29 checks), rot_buffer (29), rot_top (30) and rot_top_engine_status (31). The scan shift simulation,
+the four-state reset checks and flat timing passed on both tops. In the grade's half, the lane's and the buffer's
+final DEF, netlist and SPEF came out equal to the working build's, whose sign-off runs are recorded. ``make compare-release REFERENCE=...`` runs
 both comparisons on a finished build.
 
 Release runs of the grade
