@@ -37,8 +37,8 @@ What has been run
        shapes on every layer of the lane, the buffer, the top and the ECO's top)
 
 A clean build of 4a28f6c beside the locked limits (``make -j2 signoff THREADS=4``) signed off release 1.1's half
-again, every level SIGNOFF PASS with the recorded digests and equal GDS, and rebuilt the grade's partitions equal
-to the working build. Still to run for the release: that build to its end, ``--release`` on the grade's
+again, every level SIGNOFF PASS with the recorded digests and equal GDS; in the grade's half rot_lane_1ghz and
+rot_buffer_1ghz ended SIGNOFF PASS and the grade's top came out equal to the working build's. Still to run for the release: that build to its end, ``--release`` on the grade's
 configurations from a clean checkout, and ``make handoff`` there.
 
 What the grade does not sign off

@@ -39,8 +39,10 @@ grade's settings switch on) finished release 1.1's half. All seven recorded dige
 (``sha256sum -c runs/release-1.1.sha256``), the four GDS files are equal to the working build's by the XOR (0
 differing shapes and labels on every layer), and the whole runs ended SIGNOFF PASS with the lock compared:
 rot_lane (29 checks), rot_buffer (29), rot_top (30) and rot_top_engine_status (31). The scan shift simulation,
-the four-state reset checks and flat timing passed on both tops. In the grade's half, the lane's and the buffer's
-final DEF, netlist and SPEF came out equal to the working build's, whose sign-off runs are recorded. ``make compare-release REFERENCE=...`` runs
+the four-state reset checks and flat timing passed on both tops. In the grade's half, rot_lane_1ghz (29 checks) and
+rot_buffer_1ghz (29) ended SIGNOFF PASS with the lock and the recorded figures compared, and the grade top's
+final DEF, netlist and SPEF came out equal to the working build's, whose whole and ``--release`` runs passed.
+The grade top's own run in this build had not ended when the session stopped the build. ``make compare-release REFERENCE=...`` runs
 both comparisons on a finished build.
 
 Release runs of the grade
