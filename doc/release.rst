@@ -37,9 +37,11 @@ What has been run
        shapes on every layer of the lane, the buffer, the top and the ECO's top)
 
 A clean build of 4a28f6c beside the locked limits (``make -j2 signoff THREADS=4``) signed off release 1.1's half
-again, every level SIGNOFF PASS with the recorded digests and equal GDS; in the grade's half rot_lane_1ghz and
-rot_buffer_1ghz ended SIGNOFF PASS and the grade's top came out equal to the working build's. Still to run for the release: that build to its end, ``--release`` on the grade's
-configurations from a clean checkout, and ``make handoff`` there.
+again, every level SIGNOFF PASS with the recorded digests and equal GDS, and the grade's half ended SIGNOFF PASS
+for rot_lane_1ghz (29 checks), rot_buffer_1ghz (29) and rot_top_1ghz (30), with the grade's layouts equal to the
+working build's and its checks and flat timing passing, in 3 hours 8 minutes. Still to run for the release, from a
+clean checkout of the release commit: ``--release`` on the grade's configurations and ``make handoff``, which
+delivers the grade's views from commit 3920714 on.
 
 What the grade does not sign off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,8 +3,7 @@
 
 The grade's scripts change files that release 1.1 also runs, so release 1.1 was rebuilt to show that it still comes
 out as released, and the grade's levels were run with ``--release`` in the working build. The release build of
-1.2 itself, ``make signoff`` from a clean checkout with both grades, was started and had not ended when this
-record was written.
+1.2 itself, ``make signoff`` from a clean checkout with both grades, then ran to its end.
 
 Release 1.1 rebuilt
 -------------------
@@ -42,7 +41,9 @@ rot_lane (29 checks), rot_buffer (29), rot_top (30) and rot_top_engine_status (3
 the four-state reset checks and flat timing passed on both tops. In the grade's half, rot_lane_1ghz (29 checks) and
 rot_buffer_1ghz (29) ended SIGNOFF PASS with the lock and the recorded figures compared, and the grade top's
 final DEF, netlist and SPEF came out equal to the working build's, whose whole and ``--release`` runs passed.
-The grade top's own run in this build had not ended when the session stopped the build. ``make compare-release REFERENCE=...`` runs
+The grade top's own run then ended SIGNOFF PASS (30 checks, with ``levels`` reading the grade's partition runs of
+this build), and the grade's checks and flat timing passed. The whole ``make -j2 signoff THREADS=4`` took 3 hours
+8 minutes. ``make compare-release REFERENCE=...`` runs
 both comparisons on a finished build.
 
 Release runs of the grade
@@ -62,6 +63,5 @@ rot_top_1ghz        SIGNOFF PASS, 30 checks
 Not yet run
 -----------
 
-- ``make signoff`` to its end from a clean checkout of the release commit, with both grades.
 - ``--release`` on the grade's configurations from that checkout.
 - ``make handoff`` from that checkout.

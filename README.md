@@ -51,8 +51,9 @@ below and in `doc/release.rst`.
 **1 GHz speed grade, for release 1.2: signed off at every level in the working build of 8562107.** The grade
 builds release 1.1's function, with `ENGINE_STATUS` in the top from its synthesis on, in the released outlines at
 a 1.000 ns core clock. Each of `rot_lane_1ghz`, `rot_buffer_1ghz` and `rot_top_1ghz` ended SIGNOFF PASS in a whole
-run, and flat timing and every project check pass on the grade. The release build from a clean checkout, its
-`--release` runs and its hand-off are not yet recorded, so release 1.2 has no commit yet. The grade's settings,
+run, and flat timing and every project check pass on the grade. From a clean checkout of 4a28f6c, `make -j2 signoff`
+signed off both grades at every level (3 hours 8 minutes); the `--release` runs and the hand-off from a clean
+checkout are not yet recorded, so release 1.2 has no commit yet. The grade's settings,
 constraints and records are in `flow/*_1ghz*.tcl`, `constraints/*_1ghz/`, `signoff/*_1ghz*.toml` and
 `runs/2026-12-21-grade-1ghz-*.rst`, and the specification's section 1 GHz speed grade gives its budgets.
 
@@ -67,7 +68,7 @@ with flat timing and the project's checks on the same layouts (`runs/2026-12-21-
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs, and each also with `--release` in the working build; the release build from a clean checkout is not yet recorded |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs, also from a clean checkout of 4a28f6c, and each with `--release` in the working build |
 | core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
 | partition clock arrivals (design review R4) | within 20 ps | within 14.2 ps at SS and 9.1 ps at FF in flat timing |
@@ -147,9 +148,9 @@ Closed:
   the grade's hand-off (`make handoff-1ghz`, 54 views).
 
 Open:
-- The 1 GHz grade's release build: `make signoff` from a clean checkout, `--release` on the grade's three
-  configurations and `make handoff` from that checkout. The comparison of that build's release 1.1 databases with
-  the release record belongs to it.
+- The 1 GHz grade's release: `--release` on the grade's three configurations and `make handoff` from a clean
+  checkout of the release commit. `make signoff` from a clean checkout of 4a28f6c passed at every level of both
+  grades, with release 1.1's databases as released.
 - The 1 GHz top's global route ends its routing stage with 30 gcell edges over capacity (21 on M3), all in the
   south row channel, where the streams that cross the die and the ring bus have their repeater chains. The port
   branches took it from 62 to 30; a register file region in the north row channel made it 198. Detailed routing
