@@ -15,17 +15,17 @@ gds-rot_buffer final-views``, ``make gds-rot_top`` and ``make eco-engine_status`
 did 89 other files of the same levels against the working build (synthesis netlists, every stage's DEF and
 database, views and the ECO's patch).
 
-=======================================  =================  ==============
-file                                     recorded           rebuilt
-=======================================  =================  ==============
-``build/rot_top/final.def``              157cc8ac63923008   equal
-``build/rot_top/final.v``                b9040d5e631c0c02   equal
-``build/rot_top/final.spef``             4f0b511285fce3a9   equal
-``build/rot_lane/final.def``             2af5e1e65545af79   equal
-``build/rot_buffer/final.def``           c15fe276f1223574   equal
-``build/rot_top_engine_status/final.def``  d414212c682727aa   equal
-``build/rot_top_engine_status/final.v``    0ca170acf8a5db31   equal
-=======================================  =================  ==============
+==========================================  =================  ==============
+file                                        recorded           rebuilt
+==========================================  =================  ==============
+``build/rot_top/final.def``                 157cc8ac63923008   equal
+``build/rot_top/final.v``                   b9040d5e631c0c02   equal
+``build/rot_top/final.spef``                4f0b511285fce3a9   equal
+``build/rot_lane/final.def``                2af5e1e65545af79   equal
+``build/rot_buffer/final.def``              c15fe276f1223574   equal
+``build/rot_top_engine_status/final.def``   d414212c682727aa   equal
+``build/rot_top_engine_status/final.v``     0ca170acf8a5db31   equal
+==========================================  =================  ==============
 
 A GDS carries its write time, so each GDS was compared by a per-layer XOR of the flattened top cell against the
 working build's (``scripts/gds_xor.py``): 0 differing shapes and labels on every layer of the lane (29 layers), the
