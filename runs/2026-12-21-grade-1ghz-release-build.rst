@@ -46,6 +46,26 @@ this build), and the grade's checks and flat timing passed. The whole ``make -j2
 8 minutes. ``make compare-release REFERENCE=...`` runs
 both comparisons on a finished build.
 
+The verdict lines of that build's whole runs, in its order::
+
+    SIGNOFF PASS rot_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_buffer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rot_top_engine_status: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rot_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_buffer_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and of the grade top's checks there::
+
+    PASS  slack        36 of 36 items passed, 195 s
+    PASS  clocks       16 of 16 items passed, 422 s
+    PASS  lvs          7 of 7 items passed, 656 s
+    PASS  ir           2 of 2 items passed, 847 s
+    PASS  drc          3 of 3 items passed, 1139 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
 Release runs of the grade
 -------------------------
 

@@ -531,6 +531,47 @@ file.
      - 30 at the routing stage, all in the south row channel; 0 after detailed route
      - 0
      - die 331.99 x 166.00 um
+   * - release 1.1 rebuilt by the generalized scripts, layouts only (``runs/2026-12-21-grade-1ghz-release-build.rst``)
+     - cdab1aa
+     - rot_lane, rot_buffer, rot_top, the ECO's top
+     - GDS; every recorded digest equal, every GDS equal by XOR
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the released outlines
+   * - ``signoff run --release`` on the grade, working build (``runs/2026-12-21-grade-1ghz-release-build.rst``)
+     - 1445ba5 and 8562107 layouts
+     - rot_lane_1ghz, rot_buffer_1ghz, rot_top_1ghz
+     - SIGNOFF PASS, 29, 29 and 30 checks
+     - +55.1, +136.7, +22.9
+     - 0
+     - +10.3, +11.9, +10.2
+     - n/a
+     - 0
+     - the released outlines
+   * - ``make -j2 signoff THREADS=4`` from a clean clone beside the locked limits
+       (``runs/2026-12-21-grade-1ghz-release-build.rst``)
+     - 4a28f6c
+     - all seven configurations of both grades
+     - GDS and whole runs, SIGNOFF PASS on each in 3 hours 8 minutes; checks and flat timing pass on every top
+     - as in the working builds
+     - 0
+     - as in the working builds
+     - grade top 30 at the routing stage, 0 after detailed route
+     - 0
+     - the released outlines
+   * - ``make test`` through the CI script on clean clones with an empty home folder
+     - 45b8c4b and 3db208d
+     - every level of both grades, function, early and mutants
+     - pass, 1,453 s beside a release build and a sign-off run, and 700 s beside a release build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for
