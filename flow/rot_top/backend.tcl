@@ -81,12 +81,7 @@ proc clock_arrivals {} {
                 [partition_insertion $master $view]}]
         }
         foreach group [port_branch_names] {
-            set sum 0.0
-            set pins [port_branch_clock_pins $group]
-            foreach pin $pins {
-                set sum [expr {$sum + [pin_arrival $pin $name]}]
-            }
-            dict set arrivals $name $group [expr {$sum / [llength $pins]}]
+            dict set arrivals $name $group [port_branch_arrival $group $name]
         }
     }
     return $arrivals
@@ -101,10 +96,7 @@ proc port_branch_names {} {
 
 proc port_branch_clock_pins {group} {
     set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {![string match ${group}_clock_leaf_* [$net getName]]} {
-            continue
-        }
+    for {set index 0} {[set net [[ord::get_db_block] findNet ${group}_clock_leaf_$index]] ne "NULL"} {incr index} {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] eq "INPUT"} {
                 lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -115,6 +107,16 @@ proc port_branch_clock_pins {group} {
         error "no registers on the clock branch of $group"
     }
     return $pins
+}
+
+# The mean arrival of a branch's registers at a corner.
+proc port_branch_arrival {group corner} {
+    set sum 0.0
+    set pins [port_branch_clock_pins $group]
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
 }
 
 # The partitions aim midway between the top's registers and those of them on port paths, which sign-off holds

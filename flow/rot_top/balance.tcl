@@ -58,12 +58,7 @@ foreach name $branches {
 # to the flavour that brings its partition nearest the top. The cells share one outline, so no wire changes.
 proc branch_arrival {name corner} {
     if {$name in [port_branch_names]} {
-        set sum 0.0
-        set pins [port_branch_clock_pins $name]
-        foreach pin $pins {
-            set sum [expr {$sum + [pin_arrival $pin $corner]}]
-        }
-        return [expr {$sum / [llength $pins]}]
+        return [port_branch_arrival $name $corner]
     }
     set partition [$::block findInst $name]
     set view [lindex [dict get $::corners $corner] 1]

@@ -64,6 +64,18 @@ foreach inst $partitions {
 # Where the level asks for them, the registers on each group of stream ports leave the tree for a branch like a
 # partition's, so that the balance below can hold their mean arrival to the top's at both corners. The branch
 # ends in a hub at the group's centre, which feeds a leaf driver for every few registers along the edge.
+# The mean location of registers given as instance, y and x, in whole database units.
+proc centre {registers} {
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+        lassign $register inst y x
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+}
+
 foreach {group ports} [expr {[info exists port_branch_groups] ? $port_branch_groups : {}}] {
     lassign $ports input_patterns output_patterns
     set registers {}
@@ -76,16 +88,8 @@ foreach {group ports} [expr {[info exists port_branch_groups] ? $port_branch_gro
         error "no registers on the ports of $group"
     }
     set registers [lsort -integer -index 1 $registers]
-    set sum_x 0
-    set sum_y 0
-    foreach register $registers {
-        lassign $register inst y x
-        incr sum_x $x
-        incr sum_y $y
-    }
     set driver [place_buffer $partition_clock_buffer ${group}_clock_driver $port_x $port_y]
-    set hub [place_buffer $partition_clock_buffer ${group}_clock_end [expr {$sum_x / [llength $registers]}] \
-        [expr {$sum_y / [llength $registers]}]]
+    set hub [place_buffer $partition_clock_buffer ${group}_clock_end {*}[centre $registers]]
     set trunk [net_named ${group}_clock_trunk]
     set hub_net [net_named ${group}_clock]
     [$driver findITerm A] connect $port_net
@@ -95,15 +99,8 @@ foreach {group ports} [expr {[info exists port_branch_groups] ? $port_branch_gro
     set leaf_index 0
     for {set first 0} {$first < [llength $registers]} {incr first $port_branch_cluster} {
         set cluster [lrange $registers $first [expr {$first + $port_branch_cluster - 1}]]
-        set cluster_x 0
-        set cluster_y 0
-        foreach register $cluster {
-            lassign $register inst y x
-            incr cluster_x $x
-            incr cluster_y $y
-        }
         set leaf_driver [place_buffer $port_branch_leaf_buffer ${group}_clock_leaf_driver_$leaf_index \
-            [expr {$cluster_x / [llength $cluster]}] [expr {$cluster_y / [llength $cluster]}]]
+            {*}[centre $cluster]]
         set leaf [net_named ${group}_clock_leaf_$leaf_index]
         [$leaf_driver findITerm A] connect $hub_net
         [$leaf_driver findITerm Y] connect $leaf
@@ -116,7 +113,6 @@ foreach {group ports} [expr {[info exists port_branch_groups] ? $port_branch_gro
     }
     dict set branch_ends $group $hub
     puts "tree: [llength $registers] registers on the $group stream ports moved to a branch with $leaf_index leaf drivers"
-
 }
 detailed_placement
 global_connect

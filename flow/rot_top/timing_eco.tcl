@@ -46,16 +46,13 @@ repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 
 set changed {}
+set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]
             || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
         lappend changed $inst
-    }
-}
-set held {}
-foreach inst [$block getInsts] {
-    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
