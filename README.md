@@ -53,7 +53,9 @@ builds release 1.1's function, with `ENGINE_STATUS` in the top from its synthesi
 a 1.000 ns core clock. Each of `rot_lane_1ghz`, `rot_buffer_1ghz` and `rot_top_1ghz` ended SIGNOFF PASS in a whole
 run, and flat timing and every project check pass on the grade. From a clean checkout of 4a28f6c, `make -j2 signoff`
 signed off both grades at every level (3 hours 8 minutes); the `--release` runs and the hand-off from a clean
-checkout are not yet recorded, so release 1.2 has no commit yet. The grade's settings,
+checkout are not yet recorded, so release 1.2 has no commit yet. The grade is not signed off on one rule of the
+flow: the top's global route ends with 30 gcell edges over capacity before detailed routing, which clears them; it
+stands as a row of `signoff/pending` with its cause. The grade's settings,
 constraints and records are in `flow/*_1ghz*.tcl`, `constraints/*_1ghz/`, `signoff/*_1ghz*.toml` and
 `runs/2026-12-21-grade-1ghz-*.rst`, and the specification's section 1 GHz speed grade gives its budgets.
 
