@@ -47,7 +47,10 @@ What the grade does not sign off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The top's global route ends its routing stage with 30 gcell edges over capacity in the south row channel, which
-  detailed routing clears. The rule to start detailed routing with none is not met.
+  detailed routing clears. The rule to start detailed routing with none is not met. Three attempts aimed at it
+  missed (the best scratch layout ended with 27, moving the load from the channel into the unit regions); the
+  item stands as a row of the sign-off's pending list, with its cause and the attempts in the grade's closure
+  record.
 - Timing, power and drop through the SRAMs rest on their typical-only views and are estimates, as in release 1.1.
 
 Release 1.1

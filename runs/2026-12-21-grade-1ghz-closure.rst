@@ -105,6 +105,8 @@ attempt                                                           overflow, rout
 the trial (release 1.1's scripts)                                 76                          -7.0 ps
 port registers on their own branches, status registers at pins    30                          +12.4 ps
 register file in a region in the north row channel                198                         -238.8 ps
+crossing streams on M6 and M7 over the south lanes (a3-2)          27                          -2.1 ps
+the same with the ring bus on M6 and M7 (a3-4)                     34                          -3.9 ps
 ================================================================  ==========================  ==========
 
 The register file in the north row channel (187 cells) drew the ring's data and the lanes' configuration across
@@ -116,7 +118,77 @@ to the merger, 64 the dispatcher's crossing stream, 75 the ring bus ports, 27 th
 dispatcher and the merger. The buffer partition takes M1 to M6 over the middle row and M7 is vertical, so every
 east-west signal crosses in a row channel or on M6 over the lanes. The next attempt planned is therefore to route
 lane 2's output stream and the dispatcher's crossing stream on M6 over lanes 2 and 3, with their repeaters placed
-by script at chosen points of the channel rather than by repair along it. It was not made in this session.
+by script at chosen points of the channel rather than by repair along it.
+
+Third attempt: the crossing streams over the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five scratch layouts of the grade top (a3-1 to a3-5), each from the adopted build's scan database (the netlist,
+floorplan, grid and scan chains of the adopted top) through placement, tree and the routing stage with the
+adopted settings, at 4 threads, in the working build of 15951ea (whose layout scripts are those of the adopted
+top). The scripts were scratch copies of the placement and routing stages and are not
+in the repository; what each added is written out here. The counts are the routing stage's first global route,
+from its final congestion report, and the setup figures the router's at SS on global routes after repair and
+after detailed routing.
+
+Each net of lane 2's output stream (out_data, out_valid, out_last: 66 nets) and of the dispatcher's stream into
+lane 3 (in_data, in_valid, in_last: 66 nets) got one BUFx12f buffer at its west end, placed by script in the
+dispatch region (above lane 2's pins for the output stream, beside the dispatcher for the input stream). The wire
+from that buffer to the far end was held to M6 and M7 (the router's per-net layer range) and marked don't-touch,
+so that no repair puts repeaters on it. M6 is horizontal and free over the lanes apart from the grid's straps, so
+these wires cross the die over lanes 2 and 3 rather than along the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - change
+     - edges over, routing stage
+     - setup SS after repair / after routing
+     - where the congestion report places it
+   * - a3-1
+     - buffers and M6-M7 wires inserted after global placement
+     - 60
+     - -147.6 ps / detailed routing left shorts, so extraction stopped
+     - south row channel and the top rows over the south lanes (M6), x = 80 to 220 um
+   * - a3-3
+     - a3-1 with the far pipeline stages of both streams (the merger's for lane 2, the dispatcher's for lane 3,
+       136 cells) placed in their units' regions
+     - 50
+     - -79.1 / -17.6 ps
+     - south row channel, x = 60 to 160 um
+   * - a3-2
+     - a3-3 with the buffers inserted ahead of global placement, so that the placer sees them
+     - 27
+     - +11.4 / -2.1 ps (hold at FF +5.3 ps)
+     - south row channel x = 60 to 160 um, the north row channel and the two unit regions' corners
+   * - a3-4
+     - a3-2 with the ring bus (66 nets) given a buffer at its port end and at the ring node, and the wire between
+       on M6 and M7, don't-touch
+     - 34
+     - +21.2 / -3.9 ps (hold at FF +8.8 ps)
+     - the south row channel is nearly clear (12 gcells listed, from 13 in the adopted top); the north row
+       channel at both regions' corners and the regions themselves take the rest
+   * - a3-5
+     - a3-4 with the north lanes' crossing streams treated alike (264 stream nets, 272 far pipeline cells in the
+       regions)
+     - 49
+     - +22.6 ps / stopped in detailed routing
+     - the dispatch and merger regions along the die's west and east edges and at their north corners
+
+The a3-1 and a3-3 layouts show why the first form failed: the far pipeline stages are kept out of the unit
+regions, so the placer put them midway along the channel, and the wires over the lanes then ran to registers in
+the channel, whose inputs and outputs were repeated along it again. With those stages in the regions (a3-2), the
+unrepeated M6 wires held timing after repair (the buffers grew to BUFx24), and a3-4 took the south row channel
+nearly clear. But every cell taken out of the channel went into the dispatch and merger regions, and their
+routing, at the die's west and east edges and where they meet the north row channel, went over instead: the
+total did not fall below 27, against 30 for the adopted top. The attempt is therefore recorded as missed, and
+the adopted top is unchanged.
+
+What it shows for the next one: the south row channel can be cleared by taking the crossing streams and the ring
+bus onto M6 and M7 over the lanes, with their pipeline stages at the ends, but the unit regions then need room for
+what they receive (about 270 cells in a3-4). That is a floorplan change (the regions' size, or the far pipeline
+stages in regions of their own), which was not made for release 1.2.
 
 Sign-off of the adopted top
 ---------------------------

@@ -521,6 +521,17 @@ file.
      - 198
      - n/a
      - die 331.99 x 166.00 um
+   * - 1 GHz top, crossing streams and ring bus on M6 and M7, layouts a3-1 to a3-5
+       (``runs/2026-12-21-grade-1ghz-closure.rst``)
+     - 15951ea, scratch scripts
+     - rot_top_1ghz
+     - routing stage; a3-1 with shorts, a3-5 stopped in detailed routing
+     - -17.6 to -2.1 after detailed routing (router), +11.4 to +22.6 after repair
+     - down to -32.6 after detailed routing
+     - -7.4 to +8.8 (router)
+     - 27 to 60 at the routing stage
+     - a3-1 left shorts
+     - die 331.99 x 166.00 um
    * - 1 GHz top, adopted layout, whole sign-off with ``--record`` (``runs/2026-12-21-grade-1ghz-closure.rst``)
      - 8562107
      - rot_top_1ghz

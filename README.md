@@ -84,7 +84,7 @@ with flat timing and the project's checks on the same layouts (`runs/2026-12-21-
 | static IR drop, top grid, fed at the bumps | 2.5% a rail | 2.19% (VDD) and 1.92% (VSS), worst at the buffer (estimate) |
 | power in the workload at 1 GHz | none | lane 12.97 mW, buffer 61.50 mW, top run 117.4 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
 | partition view margin | router's setup at SS at least +20 ps when the views are written | lane +48.3 ps, buffer +106.8 ps |
-| top's global route before detailed routing | no edge over capacity | not met: 30 edges over in the south row channel; detailed routing clears them |
+| top's global route before detailed routing | no edge over capacity | not met: 30 edges over in the south row channel; detailed routing clears them. Three attempts missed (best 27, scratch layout a3-2); a row of `signoff/pending` |
 
 ## Targets and results, release 1.1
 
