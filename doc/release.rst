@@ -1,10 +1,11 @@
 Releases
 ========
 
-Release 1.2, in preparation
----------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds a 1 GHz speed grade of release 1.1: the same function, bench, memories, outlines, pins and caps,
+Release 1.2 of Maoming-ROT is commit 15951ea. The commits after it change only documents and records. It adds a
+1 GHz speed grade of release 1.1: the same function, bench, memories, outlines, pins and caps,
 with every level implemented again at a 1.000 ns core clock as ``rot_lane_1ghz``, ``rot_buffer_1ghz`` and
 ``rot_top_1ghz``. Release 1.1 stays as released and make still builds it. The grade's top has ``ENGINE_STATUS``
 from its synthesis on. No RTL changed. The specification's section 1 GHz speed grade gives its clocks, budgets,
@@ -36,12 +37,23 @@ What has been run
      - every recorded DEF, netlist and SPEF digest equal, and every GDS equal by a per-layer XOR (0 differing
        shapes on every layer of the lane, the buffer, the top and the ECO's top)
 
-A clean build of 4a28f6c beside the locked limits (``make -j2 signoff THREADS=4``) signed off release 1.1's half
-again, every level SIGNOFF PASS with the recorded digests and equal GDS, and the grade's half ended SIGNOFF PASS
-for rot_lane_1ghz (29 checks), rot_buffer_1ghz (29) and rot_top_1ghz (30), with the grade's layouts equal to the
-working build's and its checks and flat timing passing, in 3 hours 8 minutes. Still to run for the release, from a
-clean checkout of the release commit: ``--release`` on the grade's configurations and ``make handoff``, which
-delivers the grade's views from commit 3920714 on.
+A clean build of 4a28f6c beside the locked limits (``make -j2 signoff THREADS=4``) first showed both grades signed
+off from a clean checkout, in 3 hours 8 minutes.
+
+The release build, from a clean clone of 15951ea beside the locked limits with an empty build folder:
+
+- ``make -j2 signoff THREADS=4`` (2 hours 43 minutes): SIGNOFF PASS for rot_lane (29 checks), rot_buffer (29),
+  rot_top (30) and rot_top_engine_status (31) with release 1.1's figures, and for rot_lane_1ghz (29),
+  rot_buffer_1ghz (29) and rot_top_1ghz (30); the project's checks and flat timing pass on all three tops.
+- Release 1.1's seven recorded digests equal (``runs/release-1.1.sha256``) and its four GDS files equal to the
+  working build's by the per-layer XOR; the grade's nine DEF, netlist and SPEF files equal to the working build's
+  (``runs/release-1.2.sha256``) and its three GDS files equal by the XOR.
+- ``signoff run --release`` on rot_lane_1ghz, rot_buffer_1ghz and rot_top_1ghz: SIGNOFF PASS, 29, 29 and 30 checks.
+- ``make handoff``: both grades' views, each in its own folder with its manifest: 54 files for each, 231 and 232
+  MB, 25 of each marked as estimates.
+
+The release build is recorded in the run record "1 GHz grade: toward the release build", section Release 1.2
+build.
 
 What the grade does not sign off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

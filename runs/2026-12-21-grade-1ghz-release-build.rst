@@ -33,7 +33,7 @@ buffer (33), release 1.0's top (46) and the ECO's top (46). A record-by-record c
 times different. The XOR reported 4,420 differing shapes on a copy of the lane's GDS with one shape moved by 10
 database units, and thousands on the grade's lane against release 1.1's.
 
-The release 1.2 build from a clean clone of 4a28f6c (after the top's port branches and timing ECO, which only the
+A first build of both grades from a clean clone of 4a28f6c (after the top's port branches and timing ECO, which only the
 grade's settings switch on) finished release 1.1's half. All seven recorded digests match
 (``sha256sum -c runs/release-1.1.sha256``), the four GDS files are equal to the working build's by the XOR (0
 differing shapes and labels on every layer), and the whole runs ended SIGNOFF PASS with the lock compared:
@@ -80,8 +80,66 @@ rot_buffer_1ghz     SIGNOFF PASS, 29 checks
 rot_top_1ghz        SIGNOFF PASS, 30 checks
 ==================  ====================================================
 
-Not yet run
------------
+Release 1.2 build
+-----------------
 
-- ``--release`` on the grade's configurations from that checkout.
-- ``make handoff`` from that checkout.
+Release 1.2 is commit 15951ea: the grade's layouts and scripts of 8b04924, with the grade top's global route
+overflow as a row of the sign-off's pending list (its key names no check, so no verdict depends on it). A clean
+clone of 15951ea beside the locked limits, with its build folder empty, ran these steps in order:
+
+==============================================================  ==================================================
+step                                                            result
+==============================================================  ==================================================
+``make -j2 signoff THREADS=4``, 22:02 to 00:45 (2 h 43 min)     SIGNOFF PASS on all seven configurations (below);
+                                                                checks and flat timing pass on all three tops
+``make compare-release REFERENCE=`` the working build           the seven digests of ``runs/release-1.1.sha256``
+                                                                OK; release 1.1's four GDS files 0 differing
+                                                                shapes and labels by the per-layer XOR
+grade layouts against the working build                         final DEF, netlist and SPEF of the three grade
+                                                                levels equal (``runs/release-1.2.sha256``); the
+                                                                three GDS files 0 differing shapes and labels
+``signoff run --release`` on rot_lane_1ghz and rot_buffer_1ghz  SIGNOFF PASS, 29 and 29 checks; each started when
+                                                                its level's whole run had ended, beside the
+                                                                build's later steps
+``signoff run --release`` on rot_top_1ghz, after the build       SIGNOFF PASS, 30 checks
+``make -j2 handoff THREADS=4``                                  54 files for release 1.1 (231 MB) and 54 for the
+                                                                grade (232 MB), 25 of each marked estimates, each
+                                                                with its manifest
+==============================================================  ==================================================
+
+The verdict lines of the build's whole runs, in its order::
+
+    SIGNOFF PASS rot_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_buffer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rot_top_engine_status: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rot_lane_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_buffer_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rot_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and of the grade top's ``--release`` run, with its longest checks::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 190 s
+    PASS  clocks       16 of 16 items passed, 440 s
+    PASS  lvs          7 of 7 items passed, 679 s
+    PASS  ir           2 of 2 items passed, 781 s
+    PASS  mutants      2 of 2 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 1186 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rot_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The grade's figures in these runs equal the working build's, to the digit of the reports: setup at SS +55.1,
++136.7 and +22.9 ps, hold at FF +10.3, +11.9 and +10.2 ps, drop 0.28%, 0.43% and 2.19% (VDD), power 12.97, 61.50
+and 117.4 mW for lane, buffer and top. Flat timing on the grade: +15.3 ps setup at SS and +10.3 ps hold at FF in
+mode func, the bank read 6 cycles at every lane's farthest bank, partition arrivals within 9.1 ps at FF in mode
+shift; the project's checks: 6 channels at most 8 um, SLVT at most 25% at every level, ``scan_en`` reaching only
+scan enable pins at every level.
+
+``runs/release-1.2.sha256`` was written by ``sha256sum`` on the nine grade files of this build; ``sha256sum -c
+runs/release-1.2.sha256`` in a later build compares them.
+
+Not signed off in release 1.2: the grade top's global route ends its routing stage with 30 gcell edges over
+capacity before detailed routing (a row of ``signoff/pending``; three attempts in the closure record), and the
+figures that rest on the SRAMs' typical-only views are estimates.

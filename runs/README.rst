@@ -573,6 +573,39 @@ file.
      - grade top 30 at the routing stage, 0 after detailed route
      - 0
      - the released outlines
+   * - release 1.2 build: ``make -j2 signoff THREADS=4`` from a clean clone beside the locked limits
+       (``runs/2026-12-21-grade-1ghz-release-build.rst``)
+     - 15951ea
+     - all seven configurations of both grades
+     - GDS and whole runs, SIGNOFF PASS on each in 2 hours 43 minutes; checks and flat timing pass on every top;
+       release 1.1's digests equal and GDS equal by XOR; the grade's layouts equal to the working build's
+     - as in the working builds
+     - 0
+     - as in the working builds
+     - grade top 30 at the routing stage, 0 after detailed route
+     - 0
+     - the released outlines
+   * - release 1.2 build: ``signoff run --release`` on the grade and ``make -j2 handoff THREADS=4``
+       (``runs/2026-12-21-grade-1ghz-release-build.rst``)
+     - 15951ea
+     - rot_lane_1ghz, rot_buffer_1ghz, rot_top_1ghz; hand-off of both grades
+     - SIGNOFF PASS, 29, 29 and 30 checks; 54 views for each grade with its manifest
+     - +55.1, +136.7, +22.9
+     - 0
+     - +10.3, +11.9, +10.2
+     - n/a
+     - 0
+     - the released outlines
+   * - ``make test`` through the CI script on a clean clone with an empty home folder
+     - 0ef4f2f
+     - every level of both grades, function, early and mutants
+     - pass, 701 s beside the release build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - ``make test`` through the CI script on clean clones with an empty home folder
      - 45b8c4b and 3db208d
      - every level of both grades, function, early and mutants

@@ -48,16 +48,19 @@ detailed routing, which clears them (14 in release 1.0's routing stage, 58 in th
 estimates; the kit has no antenna rules and no device-level LVS deck; no silicon exists. The open items are listed
 below and in `doc/release.rst`.
 
-**1 GHz speed grade, for release 1.2: signed off at every level in the working build of 8562107.** The grade
-builds release 1.1's function, with `ENGINE_STATUS` in the top from its synthesis on, in the released outlines at
-a 1.000 ns core clock. Each of `rot_lane_1ghz`, `rot_buffer_1ghz` and `rot_top_1ghz` ended SIGNOFF PASS in a whole
-run, and flat timing and every project check pass on the grade. From a clean checkout of 4a28f6c, `make -j2 signoff`
-signed off both grades at every level (3 hours 8 minutes); the `--release` runs and the hand-off from a clean
-checkout are not yet recorded, so release 1.2 has no commit yet. The grade is not signed off on one rule of the
-flow: the top's global route ends with 30 gcell edges over capacity before detailed routing, which clears them; it
-stands as a row of `signoff/pending` with its cause. The grade's settings,
-constraints and records are in `flow/*_1ghz*.tcl`, `constraints/*_1ghz/`, `signoff/*_1ghz*.toml` and
-`runs/2026-12-21-grade-1ghz-*.rst`, and the specification's section 1 GHz speed grade gives its budgets.
+**Release 1.2, commit 15951ea: a 1 GHz speed grade of release 1.1, signed off at every level.** The grade
+builds release 1.1's function, with `ENGINE_STATUS` in the top from its synthesis on, in the released outlines,
+pins and caps at a 1.000 ns core clock, as `rot_lane_1ghz`, `rot_buffer_1ghz` and `rot_top_1ghz`. Release 1.1
+stays as released, and make still builds it. From a clean checkout of 15951ea, `make -j2 signoff` (2 hours 43
+minutes) gave SIGNOFF PASS for all three grade levels and again for `rot_lane`, `rot_buffer`, `rot_top` and
+`rot_top_engine_status` with release 1.1's figures (its recorded digests equal, its GDS files equal by XOR);
+`signoff run --release` gave SIGNOFF PASS on each grade configuration, flat timing and every project check pass on
+the grade's top, and `make handoff` delivered both grades' views, each with its manifest. The grade is not signed
+off on one rule of the flow: the top's global route ends with 30 gcell edges over capacity before detailed
+routing, which clears them; three attempts missed it, and it stands as a row of `signoff/pending` with its cause.
+The grade's settings, constraints and records are in `flow/*_1ghz*.tcl`, `constraints/*_1ghz/`,
+`signoff/*_1ghz*.toml` and `runs/2026-12-21-grade-1ghz-*.rst`, the specification's section 1 GHz speed grade
+gives its budgets, and the release notes (`doc/release.rst`) what it adds to 1.1.
 
 ![the 1 GHz grade's routed top](doc/images/rot_top_1ghz_final.png)
 
@@ -66,11 +69,13 @@ The 1 GHz grade's routed top: the same outline, partitions and pins as release 1
 ## Targets and results, 1 GHz grade
 
 All figures are from the grade's whole sign-off runs on the layouts of 1445ba5 (partitions) and 8562107 (top),
-with flat timing and the project's checks on the same layouts (`runs/2026-12-21-grade-1ghz-closure.rst`).
+with flat timing and the project's checks on the same layouts (`runs/2026-12-21-grade-1ghz-closure.rst`). The
+release build of 15951ea rebuilt these layouts byte for byte and gave the same figures
+(`runs/2026-12-21-grade-1ghz-release-build.rst`).
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs, also from a clean checkout of 4a28f6c, and each with `--release` in the working build |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs and with `--release`, from a clean checkout of 15951ea (release 1.2) |
 | core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
 | hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
 | partition clock arrivals (design review R4) | within 20 ps | within 14.2 ps at SS and 9.1 ps at FF in flat timing |
@@ -148,15 +153,16 @@ Closed:
 - The 1 GHz grade at every level in its whole sign-off runs, flat timing and project checks, with the trial and
   the closure on record, design review rows G1 to G5, a check that `scan_en` reaches only scan enable pins, and
   the grade's hand-off (`make handoff-1ghz`, 54 views).
+- Release 1.2 (15951ea): `make signoff`, `--release` on the grade's three configurations and `make handoff` from
+  a clean checkout, with release 1.1's databases as released (`runs/2026-12-21-grade-1ghz-release-build.rst`).
 
 Open:
-- The 1 GHz grade's release: `--release` on the grade's three configurations and `make handoff` from a clean
-  checkout of the release commit. `make signoff` from a clean checkout of 4a28f6c passed at every level of both
-  grades, with release 1.1's databases as released.
 - The 1 GHz top's global route ends its routing stage with 30 gcell edges over capacity (21 on M3), all in the
-  south row channel, where the streams that cross the die and the ring bus have their repeater chains. The port
-  branches took it from 62 to 30; a register file region in the north row channel made it 198. Detailed routing
-  clears them and sign-off's routing and DRC checks pass (`runs/2026-12-21-grade-1ghz-closure.rst`).
+  south row channel, where the streams that cross the die and the ring bus have their repeater chains; a row of
+  `signoff/pending`. The port branches took it from 62 to 30; a register file region in the north row channel
+  made it 198; the crossing streams and the ring bus on M6 and M7 over the south lanes cleared most of the channel
+  but moved the load into the unit regions (best 27). Detailed routing clears them and sign-off's routing and DRC
+  checks pass (`runs/2026-12-21-grade-1ghz-closure.rst`).
 - The sign-off bench checks each `ENGINE_STATUS` read against a window of cycles, since it may not reach inside
   the design; only the probe of `make test-assertions-eco` checks the exact cycle. The open flag's term in the
   status cannot be told apart at the ports in this design, and no run takes a lane past 32 packets in flight
