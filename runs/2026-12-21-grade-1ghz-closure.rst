@@ -167,7 +167,8 @@ these wires cross the die over lanes 2 and 3 rather than along the channel.
        on M6 and M7, don't-touch
      - 34
      - +21.2 / -3.9 ps (hold at FF +8.8 ps)
-     - the south row channel is nearly clear (12 gcells listed, from 13 in the adopted top); the north row
+     - the south row channel is nearly clear: the congestion report lists 12 gcells in it and at the lanes'
+       edge below it, 5 of them between x = 60 and 160 um, against 24 and 23 in the adopted top; the north row
        channel at both regions' corners and the regions themselves take the rest
    * - a3-5
      - a3-4 with the north lanes' crossing streams treated alike (264 stream nets, 272 far pipeline cells in the

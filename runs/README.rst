@@ -596,10 +596,10 @@ file.
      - n/a
      - 0
      - the released outlines
-   * - ``make test`` through the CI script on a clean clone with an empty home folder
-     - 0ef4f2f
+   * - ``make test`` through the CI script on clean clones with an empty home folder
+     - 0ef4f2f and 96d5fb4
      - every level of both grades, function, early and mutants
-     - pass, 701 s beside the release build
+     - pass, 701 s beside the release build, and 648 s alone
      - n/a
      - n/a
      - n/a
