@@ -26,7 +26,7 @@ build/%/pdn.odb: build/%/floorplan.odb flow/pdn.tcl flow/common.tcl flow/%.tcl
 build/%/scan.odb: build/%/pdn.odb flow/scan.tcl flow/common.tcl flow/%.tcl
 	$(call flow_stage,scan)
 
-build/%/place.odb: build/%/scan.odb flow/place.tcl flow/scan_chains.tcl flow/common.tcl flow/%.tcl
+build/%/place.odb: build/%/scan.odb flow/place.tcl flow/spares.tcl flow/scan_chains.tcl flow/common.tcl flow/%.tcl
 	$(call flow_stage,place)
 
 build/%/groute.odb: build/%/place.odb flow/groute.tcl flow/common.tcl flow/%.tcl
@@ -81,7 +81,7 @@ build/$(1)/pdn.odb: build/$(1)/floorplan.odb flow/rot_top/pdn.tcl flow/common.tc
 
 build/$(1)/scan.odb build/$(1)/groute.odb: flow/rot_top.tcl
 
-build/$(1)/place.odb: build/$(1)/scan.odb flow/rot_top/place.tcl flow/rot_top/scan_chains.tcl flow/common.tcl \
+build/$(1)/place.odb: build/$(1)/scan.odb flow/rot_top/place.tcl flow/rot_top/scan_chains.tcl flow/spares.tcl flow/common.tcl \
 		flow/rot_top.tcl flow/$(1).tcl
 	$$(call top_stage,place,$(1))
 endef
@@ -105,6 +105,21 @@ build/%/reports/floorplan_check.rpt: build/%/place.def scripts/check_floorplan.t
 	$(flow_env) FLOW_DEF=build/$*/place.def $(VIEWER) -log build/$*/floorplan_check.log scripts/check_floorplan.tcl
 	grep '^check ' build/$*/floorplan_check.log > $@
 
+# SPARE CELLS
+# A level's spare islands against its plan, on the placed and on the routed DEF, with the list of spares. The
+# partitions' floorplan check holds the same items. The fault target passes only when the check fails on a copy with an island removed and on
+# one with an island moved.
+define spare_check_rule
+build/%/reports/spare_check_$(1).rpt: build/%/$(1).def scripts/check_spares.tcl flow/common.tcl flow/%.tcl
+	$$(flow_env) FLOW_DEF=build/$$*/$(1).def FLOW_SPARE_LIST=build/$$*/reports/spares_$(1).tsv $$(VIEWER) -log build/$$*/spare_check_$(1).log scripts/check_spares.tcl
+	grep '^check ' build/$$*/spare_check_$(1).log > $$@
+endef
+$(foreach stage,place final,$(eval $(call spare_check_rule,$(stage))))
+
+check-spares-fault-%: build/%/place.def
+	python3 tests/faults/spare_island.py --def $< --out build/$*/spare_faults --level $* --build build/$* \
+		--viewer "$(VIEWER)"
+
 # PICTURES
 # The router draws no pictures, so OpenROAD draws them from the DEF that each stage writes beside its database.
 build/%/images/floorplan.png: build/%/floorplan.odb flow/image.tcl
@@ -116,13 +131,19 @@ build/%/images/place.png: build/%/place.def flow/image.tcl
 build/%/images/groute_congestion.png: build/%/groute.odb flow/image.tcl
 	FLOW_CONGESTION=1 $(flow_viewer) -log build/$*/image_congestion.log flow/image.tcl
 
+# The spare islands of a grade's level, highlighted over its routed outline.
+build/%/images/spares.png: build/%/final.def flow/image.tcl
+	FLOW_HIGHLIGHT='spare_*' FLOW_PICTURE_NAME=spares $(flow_viewer) -log build/$*/image_spares.log flow/image.tcl
+
+build/%/images/spares.png: FLOW_PICTURE = final
 build/%/images/floorplan.png: FLOW_PICTURE = floorplan
 build/%/images/place.png: FLOW_PICTURE = place
 build/%/images/groute_congestion.png: FLOW_PICTURE = groute
 
 .PRECIOUS: build/%/floorplan.odb build/%/pdn.odb build/%/scan.odb build/%/place.odb build/%/place.def \
 	build/%/groute.odb build/%/reports/timing_place.rpt build/%/reports/checks_place.rpt \
-	build/%/reports/floorplan_check.rpt build/%/images/floorplan.png build/%/images/place.png \
+	build/%/reports/floorplan_check.rpt build/%/reports/spare_check_place.rpt build/%/reports/spare_check_final.rpt \
+	build/%/images/floorplan.png build/%/images/place.png build/%/images/spares.png \
 	build/%/images/groute_congestion.png
 
 # TARGETS
@@ -147,6 +168,9 @@ $(addprefix place-,$(TOP_LEVELS)): place-%: build/%/reports/timing_place.rpt bui
 $(addprefix groute-,$(TOP_LEVELS)): groute-%: place-% build/%/groute.odb
 	@sed -n '/Final congestion report/,/^Total/p' build/$*/reports/groute.rpt
 
+# The grade's top is also held to its spare islands.
+place-rot_top_$(GRADE): build/rot_top_$(GRADE)/reports/spare_check_place.rpt
+
 abstracts: $(PARTITION_VIEWS)
 
 layout: $(foreach level,$(FLOW_LEVELS) rot_top,groute-$(level))
@@ -155,9 +179,12 @@ layout: $(foreach level,$(FLOW_LEVELS) rot_top,groute-$(level))
 layout-$(GRADE): $(foreach level,$(GRADE_FLOW_LEVELS) rot_top_$(GRADE),groute-$(level)) \
 	$(foreach level,$(GRADE_FLOW_LEVELS),cts-$(level))
 
-# The lane's flow through placement, held to its constraints, macros and supplies and to the floorplan targets.
-layout-ci: build/rot_lane/reports/checks_place.rpt build/rot_lane/reports/floorplan_check.rpt
+# The lane's flow through placement, held to its constraints, macros and supplies and to the floorplan targets,
+# and the grade's lane with its spare islands, whose check must also fail on the faulty copies.
+layout-ci: build/rot_lane/reports/checks_place.rpt build/rot_lane/reports/floorplan_check.rpt \
+		build/rot_lane_$(GRADE)/reports/floorplan_check.rpt
 	@cat $^
+	$(MAKE) check-spares-fault-rot_lane_$(GRADE)
 
 .PHONY: abstracts layout layout-$(GRADE) layout-ci $(addprefix place-,$(TOP_LEVELS)) $(addprefix groute-,$(TOP_LEVELS))
 

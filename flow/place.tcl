@@ -13,8 +13,19 @@ source [file join $flow_dir scan_chains.tcl]
 # Every port gets a buffer of its own, and scan_en, which reaches every flop, gets its tree here.
 repair_placed_design
 
+# SPARE CELLS
+# A speed grade's level places its spare islands after repair, so that tie fanout repair leaves their tie cells
+# alone. They are legalized with the rest and then fixed (FIRM in the database, FIXED in DEF).
+set spare_cells {}
+if {[info exists spare_islands]} {
+    source [file join $flow_dir spares.tcl]
+}
+
 # DETAILED PLACEMENT
 legalize_placement
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
 
 save_stage place
 write_def [file join $build_dir place.def]

@@ -34,3 +34,19 @@ set port_branch_leaf_buffer BUFx6f_ASAP7_75t_L
 # TIMING ECO
 # After the balance, repair aims at this setup margin on the extracted wires, for the views and flat timing.
 set eco_setup_margin 20
+
+# SPARE CELLS
+# Islands in both row channels, in the dispatch and merger regions beside the die's edges and in the ring node
+# region. The south channel keeps the band from x = 60 to 160 um free for its routing.
+set spare_islands {
+    {20 121.5} {69 121.5} {118 121.5} {166 121.5} {215 121.5} {264 121.5} {312 121.5}
+    {15 44.3} {45 44.3} {161 44.3} {211 44.3} {262 44.3} {312 44.3}
+    {69 48.5}
+    {12 70} {40 70} {67 70} {12 96} {40 96} {67 96}
+    {265 70} {292 70} {320 70} {265 96} {292 96} {320 96}
+}
+set spare_clock core_clk
+set spare_region_clocks {ring_node ring_clk}
+set spare_reach_bands {
+    {60 41.58 160 46.98 50}
+}

@@ -18,8 +18,19 @@ source [file join $flow_dir rot_top scan_enable_tree.tcl]
 repair_placed_design
 repair_timing -setup
 
+# SPARE CELLS
+# A speed grade's level places its spare islands after repair, so that tie fanout repair leaves their tie cells
+# alone. They are legalized with the rest and then fixed (FIRM in the database, FIXED in DEF).
+set spare_cells {}
+if {[info exists spare_islands]} {
+    source [file join $flow_dir spares.tcl]
+}
+
 # DETAILED PLACEMENT
 legalize_placement
+foreach inst $spare_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # UTILIZATION
 # The top's own cells (taps included, fill and decap aside) over its free area, which is the core less the
