@@ -88,7 +88,8 @@ signoff-$(GRADE):
 # Copies of the layout pictures, scaled down for the repository.
 DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \
 	doc/images/rot_top_final.png doc/images/rot_top_eco_final.png doc/images/rot_top_eco_east.png \
-	doc/images/rot_top_eco_west.png doc/images/rot_top_1ghz_final.png
+	doc/images/rot_top_eco_west.png doc/images/rot_top_1ghz_final.png doc/images/rot_lane_1ghz_final.png \
+	doc/images/rot_lane_1ghz_spares.png doc/images/rot_top_1ghz_spares.png
 
 doc/images/rot_lane_final.png: build/rot_lane/images/final.png
 doc/images/rot_buffer_final.png: build/rot_buffer/images/final.png
@@ -98,6 +99,9 @@ doc/images/rot_top_eco_final.png: build/rot_top_engine_status/images/final.png
 doc/images/rot_top_eco_east.png: build/rot_top_engine_status/images/eco_east.png
 doc/images/rot_top_eco_west.png: build/rot_top_engine_status/images/eco_west.png
 doc/images/rot_top_1ghz_final.png: build/rot_top_$(GRADE)/images/final.png
+doc/images/rot_lane_1ghz_final.png: build/rot_lane_$(GRADE)/images/final.png
+doc/images/rot_lane_1ghz_spares.png: build/rot_lane_$(GRADE)/images/spares.png
+doc/images/rot_top_1ghz_spares.png: build/rot_top_$(GRADE)/images/spares.png
 
 $(DOC_PICTURES):
 	@mkdir -p doc/images

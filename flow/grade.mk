@@ -25,13 +25,17 @@ flat-timing-$(GRADE):
 # PROJECT CHECKS
 # The project's checks on the grade's layouts, in a folder of their own: scan shift simulation at every level, the
 # four-state reset check on the patched RTL, with the grade's partitions and on the grade top's netlist, channels,
-# the SLVT share and the scan enable loads.
+# the SLVT share, the scan enable loads and the spare islands of every level, with the scan trace's fault on a
+# spare flop.
 GRADE_CHECK_DIR := build/checks_$(GRADE)
 GRADE_PARTITION_NETLISTS := build/rot_lane_$(GRADE)/final.v build/rot_buffer_$(GRADE)/final.v
 GRADE_TOP_NETLISTS := build/rot_top_$(GRADE)/final.v $(GRADE_PARTITION_NETLISTS)
 
+GRADE_SPARE_CHECKS := $(foreach level,$(GRADE_LEVELS),build/$(level)/reports/spare_check_final.rpt)
+
 checks-$(GRADE): build/rot_top_$(GRADE)/final.v build/rot_top_$(GRADE)/final.def $(GRADE_PARTITION_NETLISTS) \
-		$(ECO_SRC)/rtl/.patched
+		$(ECO_SRC)/rtl/.patched $(GRADE_SPARE_CHECKS)
+	@cat $(GRADE_SPARE_CHECKS)
 	$(MAKE) scan-sim xcheck-rtl xcheck-partitions xcheck-netlist check-channels check-slvt check-scan-enable \
 		CHECK_DIR=$(GRADE_CHECK_DIR) CHECK_TOP_NETLIST=build/rot_top_$(GRADE)/final.v \
 		SCAN_NETLISTS_rot_lane=build/rot_lane_$(GRADE)/final.v SCAN_NETLISTS_rot_buffer=build/rot_buffer_$(GRADE)/final.v \
@@ -42,5 +46,6 @@ checks-$(GRADE): build/rot_top_$(GRADE)/final.v build/rot_top_$(GRADE)/final.def
 		SLVT_DEFS="rot_lane=build/rot_lane_$(GRADE)/final.def rot_buffer=build/rot_buffer_$(GRADE)/final.def rot_top=build/rot_top_$(GRADE)/final.def" \
 		SCAN_ENABLE_NETLISTS_rot_lane=build/rot_lane_$(GRADE)/final.v \
 		SCAN_ENABLE_NETLISTS_rot_buffer=build/rot_buffer_$(GRADE)/final.v SCAN_ENABLE_NETLISTS_rot_top="$(GRADE_TOP_NETLISTS)"
+	$(MAKE) check-spare-scan-fault CHECK_DIR=$(GRADE_CHECK_DIR)
 
 .PHONY: checks-$(GRADE)

@@ -154,9 +154,12 @@ judge pins [expr {[llength $faults] == 0}] "[llength $assigned] signal pins in [
 # across buffers and inverters only, and the chains take every flop once, in lengths that differ by one at most.
 set flops {}
 set plain {}
+set spare_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {[string match SDF* $master]} {
         lappend flops $inst
     } elseif {[regexp {^DFF|^DHL|^DLL} $master]} {
         lappend plain [$inst getName]
@@ -192,6 +195,10 @@ proc scan_successors {net} {
 
 set faults {}
 set detail "[llength $flops] scan flops"
+if {[llength $spare_flops]} {
+    append detail ", [llength $spare_flops] spare flops off the chains"
+}
+
 if {[llength $plain]} {
     lappend faults "[llength $plain] flops or latches are not scan flops, such as [lrange $plain 0 2]"
 }
@@ -232,6 +239,9 @@ if {[llength $stitched] == 0} {
         lappend faults "chain lengths $lengths"
     }
     set detail "[llength $lengths] chains of [join $lengths {, }] flops"
+    if {[llength $spare_flops]} {
+        append detail ", [llength $spare_flops] spare flops off the chains"
+    }
 }
 judge scan [expr {[llength $faults] == 0}] "$detail [join $faults {, }]"
 
@@ -269,6 +279,11 @@ if {![regexp -line {^\[routing\]\s*\n(?:[^\[].*\n)*?top_layer\s*=\s*"(\w+)"} $li
     }
 }
 judge layers [expr {[llength $faults] == 0}] "top layer [expr {[info exists limit_layer] ? $limit_layer : {unknown}}] [join [lrange $faults 0 9] {, }]"
+
+# SPARE CELLS
+if {[info exists spare_islands]} {
+    source [file join $root_dir scripts check_spares.tcl]
+}
 
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failed: $failures"
