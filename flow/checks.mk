@@ -49,6 +49,15 @@ check-scan-enable-fault:
 	python3 tests/faults/scan_enable_nand.py --netlist $(SCAN_ENABLE_FAULT_NETLIST) --copy $(SCAN_ENABLE_FAULT_COPY) \
 		$(addprefix --lib ,$(SYNTH_CELL_LIBS))
 
+# The fault target passes only when the scan trace fails on a copy of the grade lane's netlist in which a spare
+# flop's scan enable is on scan_en.
+SPARE_SCAN_FAULT_NETLIST ?= build/rot_lane_$(GRADE)/final.v
+
+check-spare-scan-fault:
+	python3 tests/faults/spare_flop_scan.py --netlist $(SPARE_SCAN_FAULT_NETLIST) --top rot_lane \
+		--out $(CHECK_DIR)/spare_scan_fault $(addprefix --lib ,$(SYNTH_CELL_LIBS))
+
+.PHONY: check-spare-scan-fault
 .PHONY: check-scan-enable check-scan-enable-fault $(foreach level,$(SCAN_ENABLE_LEVELS),check-scan-enable-$(level))
 
 # The project checks run this one too.

@@ -244,7 +244,26 @@ for chain in chains:
             failures.append(f"chain {chain['chain']} ends on synchronizer {prefix}")
     synchronizers += len(stages)
 
-orphans = [leaf[0] for leaf in all_flops if leaf[0] not in on_chain]
+# SPARE FLOPS
+# A spare flop of the layout stays off the chains until an ECO uses it. Its data, scan input and scan enable are
+# then tied low within its island, and it is listed instead of failing as an orphan.
+def tied_low(net):
+    driver = design.drivers.get(design.find(net))
+    if driver is None:
+        return False
+    (path, cell, pins), pin = driver
+    return re.sub(r"[\s()]", "", cells[cell].functions.get(pin, "")) == "0"
+
+
+def unused_spare(leaf):
+    path, cell, pins = leaf
+    return (re.search(r"(^|/)spare_\d+_", path) is not None
+            and all(pin in pins and tied_low(pins[pin]) for pin in ("D", "SI", "SE")))
+
+
+orphans = [leaf for leaf in all_flops if leaf[0] not in on_chain]
+spares = [leaf[0] for leaf in orphans if unused_spare(leaf)]
+orphans = [leaf[0] for leaf in orphans if not unused_spare(leaf)]
 if orphans:
     failures.append(f"{len(orphans)} scan flops on no chain, such as {', '.join(orphans[:3])}")
 if plain_flops:
@@ -256,7 +275,10 @@ with open(os.path.join(args.out, "chains.rpt"), "w") as report:
     for chain in chains:
         report.write(f"{chain['chain']:>5} {chain['clock']:<10} {chain['length']:>6} {chain['parity']:>6}  "
                      f"{chain['first']} / {chain['last']}\n")
-    report.write(f"{len(all_flops)} scan flops, {len(on_chain)} on chains, {synchronizers} synchronizers\n")
+    report.write(f"{len(all_flops)} scan flops, {len(on_chain)} on chains, {len(spares)} unused spares, "
+                 f"{synchronizers} synchronizers\n")
+    for spare in spares:
+        report.write(f"spare {spare}\n")
     for failure in failures:
         report.write(f"FAIL {failure}\n")
 print(open(os.path.join(args.out, "chains.rpt")).read(), end="")
