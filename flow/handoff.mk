@@ -163,6 +163,15 @@ endef
 $(foreach grade,$(HANDOFF_GRADES),$(foreach level,$(HANDOFF_PARTITIONS_$(grade)), \
 	$(eval $(call handoff_partition_rules,$(grade),$(level)))))
 
+# SPARE LISTS
+# The grade's levels carry spare islands. Each level's list is written from its routed DEF by the spare check.
+define handoff_spare_rule
+$(HANDOFF_DIR_$(1))/$(2)/$(2)_spares.tsv: build/$(2)/reports/spare_check_final.rpt build/signoff_$(2)/report.json
+	$$(call handoff_copy,$(1),handoff-$(2),build/$(2)/reports/spares_final.tsv,-,build/signoff_$(2)/report.json)
+HANDOFF_FILES_$(2) += $(2)_spares.tsv
+endef
+$(foreach level,$(HANDOFF_LEVELS_$(GRADE)),$(eval $(call handoff_spare_rule,$(GRADE),$(level))))
+
 # ASSEMBLED TOP
 # Both partitions' GDS merged into the top's, as the top's sign-off run checked it in DRC and LVS.
 define handoff_top_rules

@@ -21,6 +21,7 @@ SRAM_VIEWS = {
     ".log": (TYPICAL_ONLY, True),
 }
 BUDGET_VIEW = ("none, port budgets only", False)
+SPARE_VIEW = ("none, standard-cell spares only", False)
 TOP_SDC_VIEW = ("none, the SRAMs lie inside the partitions", False)
 LEVEL_SRAMS = {
     "rot_lane": "sram_1r1w_128x64",
@@ -82,6 +83,8 @@ def sram_view(relative, modules):
     srams = LEVEL_SRAMS.get(level, ALL_SRAMS)
     if relative.name.endswith("_budgets.tsv"):
         view, estimate = BUDGET_VIEW
+    elif relative.name.endswith("_spares.tsv"):
+        view, estimate = SPARE_VIEW
     elif level == "compare":
         view, estimate = TYPICAL_ONLY, True
     elif level == "rot_top" and relative.suffix == ".sdc":
