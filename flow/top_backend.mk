@@ -12,7 +12,8 @@ top_partition_gds = $(foreach level,$(TOP_PARTITION_BUILDS_$(1)),build/$(level)/
 TOP_PARTITION_VIEWS := $(call top_partition_views,rot_top)
 TOP_PARTITION_LEFS := $(call top_partition_lefs,rot_top)
 TOP_BACKEND_SCRIPTS := flow/rot_top/backend.tcl flow/timing_summary.tcl flow/common.tcl flow/rot_top.tcl
-top_backend_stage = FLOW_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" $(call top_stage,$(1),$(2))
+top_backend_stage = FLOW_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" FLOW_STAGE_CHECKS="$(TOP_STAGE_CHECKS_$(1))" \
+	$(call top_stage,$(1),$(2))
 
 # GDS
 # KLayout streams the routed DEF, reads the partitions' routed layouts into their cells, and the kit's cell
@@ -116,3 +117,21 @@ endef
 $(foreach level,$(TOP_LEVELS),$(eval $(call top_signoff_rules,$(level))))
 
 .PHONY: $(foreach target,cts route gds signoff slack,$(addprefix $(target)-,$(TOP_LEVELS)))
+
+# SOUTH ROW CHANNEL TRIAL
+# The best layout of the fourth attempt at the grade top's global route overflow, from the grade top's scan
+# database through placement, the tree and the routing stage's global route and repair, where a trial is judged.
+# It is no part of the release.
+SOUTH_TRIAL := rot_top_$(GRADE)_south
+
+trial-south-channel: build/rot_top_$(GRADE)/scan.odb flow/rot_top/south_channel.tcl flow/$(SOUTH_TRIAL).tcl
+	mkdir -p build/$(SOUTH_TRIAL)/reports && cp $< build/$(SOUTH_TRIAL)/scan.odb
+	for stage in place cts route; do \
+		FLOW_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" FLOW_ROUTER_HOOKS=$(CURDIR)/$(ROUTER_HOOKS) FLOW_LEVEL=$(SOUTH_TRIAL) \
+			FLOW_BUILD=build/$(SOUTH_TRIAL) $(PNR) -log build/$(SOUTH_TRIAL)/$$stage.log flow/rot_top/$$stage.tcl \
+			> /dev/null || exit 1; \
+	done
+	grep -h '^timing route_repair' build/$(SOUTH_TRIAL)/route.log
+	sed -n '/Final congestion report/,/^Total/p' build/$(SOUTH_TRIAL)/reports/route_global.rpt
+
+.PHONY: trial-south-channel

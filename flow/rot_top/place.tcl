@@ -3,9 +3,23 @@ open_stage scan
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SOUTH CHANNEL TRIAL
+# A trial level of the south row channel names steps that change regions and cells before global placement, and
+# may draw the placement with another seed.
+set placement_options {}
+if {[info exists south_channel_steps]} {
+    source [file join $flow_dir rot_top south_channel.tcl]
+    foreach step $south_channel_steps {
+        $step
+    }
+}
+if {[info exists south_channel_seed]} {
+    set placement_options [list -random_seed $south_channel_seed]
+}
+
 # GLOBAL PLACEMENT
 # The partitions are fixed, and the dispatcher, the merger and the ring node stay in their regions.
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$placement_options
 
 # SCAN CHAINS
 source [file join $flow_dir rot_top scan_chains.tcl]
