@@ -145,8 +145,9 @@ foreach master $sram_masters {
 # top's SPEF is read again.
 read_spef $top_spef
 
-# Drivers without parasitics may only be SRAM outputs that drive nothing and full-adder carry outputs, which no
-# level's own SPEF annotates either. Any other shows a SPEF that does not belong to its netlist.
+# Drivers without parasitics may only be SRAM outputs that drive nothing, full-adder carry outputs, which no
+# level's own SPEF annotates either, and open outputs, such as those of the grade's spare cells. Any other shows a
+# SPEF that does not belong to its netlist.
 utl::redirectStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::redirectStringEnd]
@@ -160,7 +161,8 @@ foreach line [split $annotation \n] {
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
         set master [get_property [$pin instance] ref_name]
-        if {$master in $sram_masters || ([string match FAx1_* $master] && [string match */CON $name])} {
+        if {$master in $sram_masters || ([string match FAx1_* $master] && [string match */CON $name])
+                || [llength [get_nets -quiet -of_objects $pin]] == 0} {
             continue
         }
     }
