@@ -89,7 +89,8 @@ signoff-$(GRADE):
 DOC_PICTURES := doc/images/rot_lane_final.png doc/images/rot_buffer_final.png doc/images/rot_buffer_congestion.png \
 	doc/images/rot_top_final.png doc/images/rot_top_eco_final.png doc/images/rot_top_eco_east.png \
 	doc/images/rot_top_eco_west.png doc/images/rot_top_1ghz_final.png doc/images/rot_lane_1ghz_final.png \
-	doc/images/rot_lane_1ghz_spares.png doc/images/rot_top_1ghz_spares.png
+	doc/images/rot_lane_1ghz_spares.png doc/images/rot_top_1ghz_spares.png doc/images/rot_top_1ghz_congestion.png \
+	doc/images/rot_top_1ghz_south_congestion.png
 
 doc/images/rot_lane_final.png: build/rot_lane/images/final.png
 doc/images/rot_buffer_final.png: build/rot_buffer/images/final.png
@@ -102,6 +103,8 @@ doc/images/rot_top_1ghz_final.png: build/rot_top_$(GRADE)/images/final.png
 doc/images/rot_lane_1ghz_final.png: build/rot_lane_$(GRADE)/images/final.png
 doc/images/rot_lane_1ghz_spares.png: build/rot_lane_$(GRADE)/images/spares.png
 doc/images/rot_top_1ghz_spares.png: build/rot_top_$(GRADE)/images/spares.png
+doc/images/rot_top_1ghz_congestion.png: build/rot_top_$(GRADE)/images/route_congestion.png
+doc/images/rot_top_1ghz_south_congestion.png: build/rot_top_$(GRADE)_south/images/route_congestion.png
 
 $(DOC_PICTURES):
 	@mkdir -p doc/images

@@ -135,3 +135,15 @@ trial-south-channel: build/rot_top_$(GRADE)/scan.odb flow/rot_top/south_channel.
 	sed -n '/Final congestion report/,/^Total/p' build/$(SOUTH_TRIAL)/reports/route_global.rpt
 
 .PHONY: trial-south-channel
+
+# CONGESTION PICTURE
+# A top's placement after the tree, with the congested gcells of the routing stage's first global route (red) and
+# of its route after repair (orange), drawn by KLayout.
+build/%/images/route_congestion.png: build/%/cts.def build/%/reports/route_congestion_first.rpt scripts/layout_boxes.tcl \
+		scripts/draw_congestion.py
+	mkdir -p $(@D)
+	$(flow_env) FLOW_DEF=$< FLOW_BOXES=build/$*/layout_boxes.txt $(VIEWER) -log build/$*/layout_boxes.log \
+		scripts/layout_boxes.tcl > /dev/null
+	$(PYTHON_EXE) scripts/draw_congestion.py --boxes build/$*/layout_boxes.txt \
+		--first build/$*/reports/route_congestion_first.rpt --repair build/$*/reports/route_congestion.rpt \
+		--title "$* routing stage: first global route (red), after repair (orange)" --out $@
