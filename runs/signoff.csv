@@ -15,18 +15,18 @@ rot_buffer,timed_endpoints,9528
 rot_buffer,wire_length_um,131282
 rot_buffer_1ghz,bench_tile_interval_cycles,8202
 rot_buffer_1ghz,bench_tile_pixels,16384
-rot_buffer_1ghz,cell_area_um2,1480.73
+rot_buffer_1ghz,cell_area_um2,1514.79
 rot_buffer_1ghz,core_area_um2,12909.9
 rot_buffer_1ghz,die_area_um2,13465.4
 rot_buffer_1ghz,excepted_endpoints,0
 rot_buffer_1ghz,exceptions,2
-rot_buffer_1ghz,hold_slack_ns,0.011926
+rot_buffer_1ghz,hold_slack_ns,0.011835
 rot_buffer_1ghz,period_ns,1
-rot_buffer_1ghz,power_mw,61.5019
-rot_buffer_1ghz,setup_slack_ns,0.136678
+rot_buffer_1ghz,power_mw,61.5826
+rot_buffer_1ghz,setup_slack_ns,0.134153
 rot_buffer_1ghz,synth_cells,6715
 rot_buffer_1ghz,timed_endpoints,9528
-rot_buffer_1ghz,wire_length_um,129207
+rot_buffer_1ghz,wire_length_um,130264
 rot_lane,bench_tile_interval_cycles,8202
 rot_lane,bench_tile_pixels,16384
 rot_lane,cell_area_um2,2741.45
@@ -43,18 +43,18 @@ rot_lane,timed_endpoints,18636
 rot_lane,wire_length_um,69766.7
 rot_lane_1ghz,bench_tile_interval_cycles,8202
 rot_lane_1ghz,bench_tile_pixels,16384
-rot_lane_1ghz,cell_area_um2,2742.45
+rot_lane_1ghz,cell_area_um2,2792.04
 rot_lane_1ghz,core_area_um2,6300.89
 rot_lane_1ghz,die_area_um2,6735.96
 rot_lane_1ghz,excepted_endpoints,0
 rot_lane_1ghz,exceptions,2
-rot_lane_1ghz,hold_slack_ns,0.010321
+rot_lane_1ghz,hold_slack_ns,0.000295
 rot_lane_1ghz,period_ns,1
-rot_lane_1ghz,power_mw,12.9708
-rot_lane_1ghz,setup_slack_ns,0.055142
+rot_lane_1ghz,power_mw,13.0423
+rot_lane_1ghz,setup_slack_ns,0.078133
 rot_lane_1ghz,synth_cells,13945
 rot_lane_1ghz,timed_endpoints,18636
-rot_lane_1ghz,wire_length_um,69865.7
+rot_lane_1ghz,wire_length_um,70317.9
 rot_top,bench_tile_interval_cycles,8202
 rot_top,bench_tile_pixels,16384
 rot_top,cell_area_um2,4522.63
@@ -73,20 +73,20 @@ rot_top,timed_endpoints,28242
 rot_top,wire_length_um,304117
 rot_top_1ghz,bench_tile_interval_cycles,8202
 rot_top_1ghz,bench_tile_pixels,16384
-rot_top_1ghz,cell_area_um2,4636.54
+rot_top_1ghz,cell_area_um2,4408
 rot_top_1ghz,core_area_um2,26712.1
 rot_top_1ghz,die_area_um2,55109.3
 rot_top_1ghz,excepted_endpoints,120
 rot_top_1ghz,exceptions,10
-rot_top_1ghz,hold_slack_ns,0.010211
+rot_top_1ghz,hold_slack_ns,0.009551
 rot_top_1ghz,max_delays_ns,1
 rot_top_1ghz,period_ns,1
-rot_top_1ghz,power_mw,117.403
-rot_top_1ghz,setup_slack_ns,0.022906
+rot_top_1ghz,power_mw,117.657
+rot_top_1ghz,setup_slack_ns,0.040511
 rot_top_1ghz,synth_cells,12185
 rot_top_1ghz,tile_interval_128_cycles,8202
 rot_top_1ghz,timed_endpoints,28386
-rot_top_1ghz,wire_length_um,318256
+rot_top_1ghz,wire_length_um,312168
 rot_top_engine_status,bench_tile_interval_cycles,8202
 rot_top_engine_status,bench_tile_pixels,16384
 rot_top_engine_status,cell_area_um2,4631.21
