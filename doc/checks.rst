@@ -3,7 +3,8 @@ Project checks
 
 These checks cover what the sign-off command does not: that the scan chains shift, that the design leaves reset
 with no unknown control output, that the channels between partitions stay narrow, that the SLVT share stays
-under its cap at every level, and that ``scan_en`` reaches only scan enable pins. Each is a make target that exits
+under its cap at every level, that ``scan_en`` reaches only scan enable pins, and that the 1 GHz grade's spare
+islands are where and what the specification plans. Each is a make target that exits
 non-zero on a fault.
 
 ================================  ====================================================  ===========
@@ -24,8 +25,15 @@ target                            what it judges                                
 ``check-scan-enable``             the three above
 ``check-scan-enable-fault``       the scan enable check fails on a lane netlist with    about 13 s
                                   ``scan_en`` on a NAND2 input
-``checks``                        all of the above but ``xcheck-netlist`` and           about 90 s
-                                  ``check-scan-enable-fault``
+``check-spare-scan-fault``        the scan trace fails on the grade lane's netlist      about 10 s
+                                  with a spare flop's scan enable on ``scan_en``
+``build/L/reports/``              a grade level's spare islands on its placed or        about 5 s
+``spare_check_place.rpt``,        routed DEF, with its spare list
+``spare_check_final.rpt``
+``check-spares-fault-L``          the spare check fails on copies of level L's placed   about 10 s
+                                  DEF with an island removed and one moved
+``checks``                        all of the above but ``xcheck-netlist``, the spare    about 90 s
+                                  targets and the fault targets
 ================================  ====================================================  ===========
 
 Results and logs go to ``build/checks/``. Each target reads the layouts as they stand and never runs a stage of
@@ -182,3 +190,35 @@ ECO top with partitions        26,328      325          1,202    496        5
 
 Repair built parts of the partitions' ``scan_en`` trees from inverters. Every load sits behind an even number of
 them and sees ``scan_en`` itself.
+
+Spare cells
+-----------
+
+``scripts/check_spares.tcl`` reads a grade level's DEF with the kit's LEF files and holds its spare islands to
+the level's grid (``spare_islands`` in ``flow/<level>.tcl``) and to the mix of the specification, section Spare
+cells. The partitions' floorplan check sources it, so ``place-rot_lane_1ghz`` and ``place-rot_buffer_1ghz`` judge
+it with the 58% bound, which counts the spares. On its own it judges the top's placement and every level's routed
+DEF, and writes the spare list that the hand-off takes. ``make checks-1ghz`` prints the three routed reports.
+
+=============  ================================================================================================
+item           fails when
+=============  ================================================================================================
+spare_mix      an island is missing, holds another mix (the ICGx1 in islands 0, 4, 8 and so on), or a spare
+               belongs to no planned island
+spare_place    a spare is not fixed, an island's centre lies more than 4 um from its grid point or its cells
+               spread over more than 8 um, or a spare is outside the group of the region that holds its point
+spare_ties     an input is not on a tie cell of its own island, a tie net reaches another island, an output is
+               connected, or a spare flop's clock does not trace back through the tree to its region's clock
+               port (``ring_clk`` in the top's ring node region, the core clock elsewhere)
+spare_reach    a logic cell's centre lies more than 30 um from the nearest island's centre, or more than a band's
+               own reach inside that band (the top's south row channel from x = 60 to 160 um, 50 um)
+=============  ================================================================================================
+
+``make check-spares-fault-rot_lane_1ghz`` shows that it can fail. ``tests/faults/spare_island.py`` writes two copies of
+the lane's placed DEF, one without island 3 and one with island 5 moved 20 um east, and passes only when the
+check fails on each with the island's number. CI runs it after the grade lane's floorplan check.
+
+The scan trace leaves out a flop whose instance is a spare and whose D, SI and SE are driven by a tie-low cell,
+and lists it as an unused spare. ``make check-spare-scan-fault`` moves one spare flop's scan enable from its tie to
+``scan_en`` in a copy of the grade lane's netlist and passes only when the trace fails on it as a scan flop on no
+chain.

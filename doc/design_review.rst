@@ -6,7 +6,7 @@ errors and mode changes, and the budgets. Each row below is a fault that a case 
 the plan and the test or run that covers it. A second reading of the plan against the requirements added rows
 S1 to S5. Row S7 is a review of the power plan's change for the 2.5% and 0.5% split, which tried to break it.
 Rows E1 onward review the release 1.1 engine status change by working cases through it. Rows G1 to G5 review the
-1 GHz speed grade of release 1.2.
+1 GHz speed grade of release 1.2, and rows H1 to H5 the spare cells and the south row channel of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +364,51 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        clone, and its DEF, netlist and SPEF digests are compared with the release record,
        and its GDS by a layout XOR.
      - the rebuild comparison in the release 1.2 record
+   * - H1
+     - The top's unit regions end at x = 71.24 um in the west and start at 260.73 um in the east, and the lane
+       channel has no rows. Partition clock drivers, the buffer's clock end buffer, hold buffers and register-file
+       flops lie in the row channels between them, about 99 um from the nearest region, so islands in the regions
+       alone cannot give a 30 um reach.
+     - high
+     - The top's grid has islands in both row channels (seven in the north, six in the south) besides those in
+       the regions. The south channel's band from x = 60 to 160 um stays free of islands at a stated reach of
+       50 um, whose cost at SS the specification gives.
+     - the spare check's reach item on the top's placed and routed DEF
+   * - H2
+     - The flow swaps every flop for its scan twin before placement, so islands created after placement would
+       hold plain flops (DFFHQNx1) without SI or SE. A fix that puts function on one leaves an unscanned flop,
+       and a metal-only change cannot swap its master.
+     - high
+     - The spare flops are SDFHx1 with D, SI and SE tied low in their island. A fix that uses one wires SE to the
+       nearest ``scan_en`` branch and splices the flop into the nearest chain of its clock.
+     - the spare check's mix item; the scan trace, which lists the unused spare flops and fails on a spare whose
+       scan enable is not tied (``make check-spare-scan-fault``)
+   * - H3
+     - The dispatch, merger and ring node regions are exclusive. An island placed in the ring node region would be
+       legalized into the south row channel at the west end of its crowded band, and an island could be split so
+       that its tie nets leave it.
+     - medium
+     - An island whose point lies in a region joins that region's group before legalization.
+     - the spare check's place item (group and distance from the grid point) and tie item (every input tied
+       within the island)
+   * - H4
+     - Release 1.2's attempt a3-4 left 34 edges over, mostly at the unit regions' north corners and inside them,
+       and a3-5 moved them to the die-edge strips. The regions already take 64 of the 71 um west of the buffer
+       and the top's cells fill 26.8% of its free area, so more region area does not act where a3-4 overflowed,
+       and islands in the regions add to the crowding.
+     - medium
+     - The fourth attempt is planned band by band from a3-4's congestion map: far stages and end buffers at the
+       regions' south ends, no island in a gcell that a3-4 overflowed, and the count expected in each band written
+       before each run. The routing stage now keeps its first global route's map beside the map after repair,
+       since the records had read places from the second. The best structure gave 6 and 7 edges but leaves slew
+       misses on its unrepeated wires, so the adopted top keeps 34 and the row stays open.
+     - the routing stage's congestion reports, ``make trial-south-channel`` and the release 1.3 record
+   * - H5
+     - Core-clock spare flops in the ring node region would make a ring-domain fix a crossing or a clock-net
+       change. A spare clock gate taken into use adds 25 to 38 ps at FF to its flops' clock, against a lane hold
+       margin of about +10 ps, with no delay cell in the island.
+     - low
+     - The ring node region's spare flops are clocked by ``ring_clk``. Every island has a BUFx2 for the hold
+       repair of a change, and the integration notes state the clock gate's cost.
+     - the spare check's tie and clock item; the spare lists in the hand-off and the clock gate's cost in the
+       integration notes

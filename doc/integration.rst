@@ -601,3 +601,46 @@ of the top, and within 9.3 and 5.5 ps against sign-off's.
 
 The grade's top also ends its routing stage's global route with gcell edges over capacity, 30 of them in the south
 row channel, which detailed routing clears.
+
+Spare cells (1 GHz grade)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 every level of the grade carries islands of spare cells (specification, section Spare cells), so
+that a fix after tape-out can be made in the metal and via layers alone. The hand-off holds one list for each
+level, ``rot_lane_1ghz_spares.tsv``, ``rot_buffer_1ghz_spares.tsv`` and ``rot_top_1ghz_spares.tsv``, written from
+the routed DEF that sign-off judged and named in the grade's manifest:
+
+===========  ========================================================================
+column       content
+===========  ========================================================================
+instance     the spare's instance name, ``spare_<island>_<cell>_<n>`` or ``spare_<island>_tie_high`` / ``_low``
+master       the library cell
+island       the island's number in the level's grid
+x_um, y_um   the cell's origin in the level's coordinates, and its orientation
+clock        for a spare flop, the clock port that its tree leaf comes from
+clock_net    for a spare flop, the tree leaf net on its clock pin
+tie_nets     the island's tie nets on the spare's inputs (``spare_<island>_high``, ``spare_<island>_low``)
+===========  ========================================================================
+
+A partition's spares lie inside the partition and are used by an ECO of that partition, which changes its LEF
+only if a pin moves and its timing views in any case.
+
+A metal-only change uses the spares as follows:
+
+- A gate is taken into use by cutting its inputs off the island's tie nets and wiring them to their new drivers.
+  Inputs that the new function does not need stay tied, which is why a NAND2 or OAI22 spare rests with its
+  inputs high and all others low. Its output wire is new, since every spare output is open.
+- A spare flop keeps its clock pin on its tree leaf. Its D comes off the tie net. Its SE is wired to the nearest
+  ``scan_en`` branch, and its SI and QN are spliced into the nearest chain of the same clock, which then grows by
+  one flop. The scan shift simulation and its chain lengths must then be run again, and the tester's pattern
+  lengths follow the new chain.
+- The spare clock gate (ICGx1, every fourth island) is taken into use by wiring its CLK to a tree leaf and moving
+  flops onto GCLK. That adds the gate's delay, and that of any buffer behind it, to those flops' clock. In the
+  grade lane's sign-off timing at FF a clock gate with one load takes 16.5 ps, and a gated branch with two buffers
+  behind the gate 46.3 ps, against hold margins of 0.3 to 11.8 ps in the partitions. The island's BUFx2 is there
+  for the hold repair that follows, and its BUFx4f for a long connection.
+- Every logic cell lies within 30 um of an island, except the top's south row channel between x = 60 and 160 um,
+  whose cells lie within 50 um. Such a connection costs about 8 ps more at SS than one of 30 um.
+
+A used spare's tie cells stay in place. The spare check (``scripts/check_spares.tcl``) judges a base with every
+spare unused, so an ECO that uses spares states which of its items it no longer holds.

@@ -498,3 +498,74 @@ Clocks at the top
     keeps the partitions' hold margin of 12 ps, since the stream inputs' hold padding lies on the trunk ahead of
     all their loads. A timing ECO on the routed and balanced database removes the tree buffers that the branches
     left without loads and repairs the last setup misses on the extracted wires.
+
+Spare cells
+-----------
+
+Release 1.3 gives every level of the 1 GHz grade islands of spare cells, so that a later fix can be made in the
+metal and via layers alone. Release 1.1 has none. An island holds one mix of RVT cells with its own tie cells:
+
+=============  =====  ===============================================================
+cell           count  use
+=============  =====  ===============================================================
+NAND2x1        2      logic
+NOR2x1         2      logic
+AOI22x1        1      logic, a 2:1 multiplexer with an inverter
+OAI22x1        1      logic
+XOR2x1         1      logic, parity and compare
+INVx2          2      logic and polarity
+BUFx4f         1      drive over a long connection
+BUFx2          1      hold repair of a change
+SDFHx1         2      state, the flow's scan flop, so that a used spare can join a chain
+TIEHIx1        1      ties the NAND2 and OAI22 inputs
+TIELOx1        1      ties every other input, the flops' D, SI and SE included
+ICGx1          1      in every fourth island (islands 0, 4, 8 and so on)
+=============  =====  ===============================================================
+
+An island is 15 cells and 1.94 um2, or 16 cells and 2.20 um2 with the clock gate. Each spare input is tied within
+its island, so no tie net leaves it, and every output is open. With NAND and OAI inputs high and all others low,
+every output rests at a known level. The spare flops are ordinary sinks of the tree of their region's clock
+(``ring_clk`` in the top's ring node region, the core clock elsewhere), so that a fix that uses one changes no
+clock net. Their D, SI and SE are tied low, they stay off the scan chains while unused, and the scan trace lists
+them. The combinational spares, the tie cells and the tie nets are don't-touch. The flops are not, because the tree
+builder stops at a don't-touch sink.
+
+The placement stage creates the islands after global placement and design repair, since the tie fanout repair
+would otherwise give every spare input a tie cell of its own. Each island starts in two rows centred on its grid
+point, is legalized with the rest of the cells and is then fixed. An island whose point lies in one of the top's
+exclusive regions joins that region's group first, or the legalizer would push it out into the row channels. No
+later stage moves, resizes or removes a fixed or don't-touch cell, the top's timing ECO included.
+
+Reach
+    Every logic cell must lie within 30 um (Manhattan, centre to island centre) of an island. The grid of each
+    level follows from its free rows. The lane has rows over its whole width below the context SRAMs and between
+    them above, so two rows of ten islands (y = 8 and 30 um) leave at most 8 um across and 11 um up or down to the
+    nearest one. The buffer's cells lie in the bands south and north of the banks and in the column between the
+    bank groups: five islands in each band, one of them at the column, and one in the column's middle. At the top
+    the dispatch and merger regions are 71 um wide, and the row channels and the die-edge strips beside the
+    regions hold half of the top's 31,000 cells (3,500 of them in the strips), so the grid needs 26 islands: seven in the north channel, six in the south
+    channel, one in the ring node region, and six in each of the two regions (columns 27 um apart, rows at y = 70
+    and 96 um, halfway between the channels).
+
+The south band
+    The south row channel between x = 60 and 160 um stays free of islands, since its gcells are the top's most
+    crowded. Its cells have a reach of 50 um to the islands at its ends, in the ring node region's south-east
+    corner and at x = 161 um in the channel. A BUFx4f spare driving 49 um of wire to a flop's D pin takes 52.4 ps
+    at SS (44.8 ps in the buffer, 7.6 ps in the wire), against 44.9 ps over 33 um, so the longer reach costs a
+    connection about 8 ps (timed on the grade lane's routed database, release 1.3 record).
+
+Size
+    The count is about 2% of each level's synthesized cells. The 58% bound of the partitions counts the spares.
+
+    ==============  =======  ======  ========  =====================  ===============
+    level           islands  cells   area      share of synth. cells  worst reach
+    ==============  =======  ======  ========  =====================  ===============
+    rot_lane_1ghz   20       305     40.1 um2  2.2% of 13,945         17.4 um
+    rot_buffer_1ghz 11       168     22.1 um2  2.5% of 6,715          26.2 um
+    rot_top_1ghz    26       397     52.3 um2  3.3% of 12,185         27.8 um, band 49.5 um
+    ==============  =======  ======  ========  =====================  ===============
+
+    The worst reach is that of the routed layouts in the release 1.3 record. The top's count is above 2% because
+    its cells are spread over the two row channels and the die-edge strips beside the regions as well as the
+    regions. The spares add 0.6 point to the lane (56.1% placed with allowances) and 0.2 point to the buffer
+    (56.1%).
