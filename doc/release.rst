@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Maoming-ROT is commit 71cdfcb. It is the 1 GHz grade's next base: every grade level carries
+islands of spare cells, so that a fix after tape-out can be made in the metal and via layers alone. Function, RTL,
+bench, clocks, budgets, outlines, pins, macros and locked limits are release 1.2's, and no RTL changed. Release 1.1
+stays as released and make still builds it. The grade's layouts in main are release 1.3's. Release 1.2's layouts
+rebuild from their own commit, 15951ea, whose database digests are in ``runs/release-1.2.sha256``.
+
+What it adds:
+
+- Spare islands of one mix (specification, section Spare cells): 20 in each lane, 11 in the buffer and 26 at the
+  top, 305, 168 and 397 cells, every logic cell within 30 um of an island, and within 50 um in the top's south
+  row channel between x = 60 and 160 um, which is kept free of islands.
+- The spare check, in the partitions' floorplan check and alone on every routed DEF, with a fault target, and the
+  scan trace's list of unused spare flops with a fault target of its own (project checks, section Spare cells).
+- A spare list of each grade level in the grade's hand-off and manifest, and the integration notes' section on
+  how a metal-only change uses them.
+- The routing stage keeps its first global route's congestion map beside the one after repair, and a picture
+  draws both. The south row channel's fourth attempt is a trial of its own (``make trial-south-channel``).
+- Design review rows H1 to H5.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - whole sign-off runs in the working build, with ``--record``
+     - SIGNOFF PASS for rot_lane_1ghz (28 checks, setup +78.1 ps, hold +0.3 ps), rot_buffer_1ghz (28, +134.2 /
+       +11.8 ps) and rot_top_1ghz (29, +40.5 / +9.6 ps, drop 2.20% / 1.93%)
+   * - ``make flat-timing-1ghz`` and ``make checks-1ghz``
+     - flat timing PASS (+18.5 ps setup, +6.7 ps hold, bank read 6 cycles at every lane's farthest bank); the
+       spare check on all three routed DEFs, scan shift through 4, 2 and 21 chains with 40, 22 and 234 unused
+       spare flops listed, the four-state reset check three ways, channels, SLVT and ``scan_en`` loads all pass
+   * - fault targets
+     - the spare check fails on a missing and on a moved island; the scan trace fails on a spare flop whose scan
+       enable is on ``scan_en``
+   * - release 1.1 rebuilt in the working build by 71cdfcb's scripts
+     - the DEF, netlist and SPEF digests of the lane, the buffer and the top equal to ``runs/release-1.1.sha256``
+
+What the grade does not sign off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's routing stage ends its first global route with 34 gcell edges over capacity, and its route after
+  repair with 27 gcells in the south row channel; the flow's rule is none before detailed routing, which clears
+  them. It stands in ``signoff/pending`` under the project's own key ``rot_top_1ghz_global_route_overflow``. The
+  fourth attempt's best structure gives 7, but leaves the slew limit unmet on its unrepeated wires over the lanes,
+  so it is not adopted.
+- The lane's hold at FF is +0.3 ps at the input ``alloc_bank[2]``, timed against its port budget (43.6 ps or more
+  at the lane's ports in flat timing). The top's south band has a spare reach of 49.5 um against 50 um.
+- No metal-only change that uses a spare has been made.
+
 Release 1.2
 -----------
 

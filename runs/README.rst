@@ -616,6 +616,36 @@ file.
      - n/a
      - n/a
      - n/a
+   * - release 1.3 grade with spare islands, whole sign-off runs with ``--record``
+     - 0031a39 (layout scripts of 253466c)
+     - rot_lane_1ghz, rot_buffer_1ghz, rot_top_1ghz
+     - SIGNOFF PASS each
+     - +78.1, +134.2, +40.5
+     - 0
+     - +0.3, +11.8, +9.6
+     - top 34 at the first global route, 27 gcells after repair
+     - 0
+     - spares 40.1, 22.1 and 52.3 um2
+   * - fourth attempt at the top's overflow, scratch layouts a4-0 to a4-28 (release 1.2's partitions)
+     - 15951ea with scratch steps
+     - rot_top_1ghz
+     - routing stage repair; a4-14 and a4-24 to detailed routing
+     - -225.4 (a4-3) to +37.1 after repair; a4-24 +18.3 routed
+     - n/a
+     - +5.3 to +12.1 after repair; a4-24 +6.9 routed
+     - 5 to 267 at the first global route, best 5 and 6 (a4-25, a4-24)
+     - 0 (a4-14, a4-24)
+     - n/a
+   * - south row channel trial (``make trial-south-channel``) and lane gate variants t1, t2
+     - 253466c
+     - rot_top_1ghz_south
+     - routing stage repair; t2 to the timing ECO
+     - +21.4 after repair; t2 +12.3 final
+     - 0
+     - +11.4; t2 +12.3 final
+     - 7 at the first global route, 6 gcells after repair; t1 146, t2 15
+     - n/a
+     - n/a
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for

@@ -62,34 +62,48 @@ The grade's settings, constraints and records are in `flow/*_1ghz*.tcl`, `constr
 `signoff/*_1ghz*.toml` and `runs/2026-12-21-grade-1ghz-*.rst`, the specification's section 1 GHz speed grade
 gives its budgets, and the release notes (`doc/release.rst`) what it adds to 1.1.
 
+**Release 1.3, commit 71cdfcb: the 1 GHz grade with spare cells at every level.** Each grade level carries
+islands of spare cells on a planned grid (20 in a lane, 11 in the buffer, 26 at the top), fixed and tied within
+each island, so that a later fix can be made in the metal and via layers alone; a list of the spares of each
+level is handed off with the grade's views. The function, RTL, clocks, budgets and outlines are release 1.2's, and
+release 1.1 stays as released. The grade's layouts in main are release 1.3's; release 1.2's rebuild from their own
+commit, 15951ea, against `runs/release-1.2.sha256`. The top's global route overflow stays open after a fourth
+attempt (best 7 edges, not adopted). The release notes (`doc/release.rst`), the specification's section Spare
+cells, the integration notes' section Spare cells and `runs/2026-12-22-release-1.3.rst` give the details.
+
 ![the 1 GHz grade's routed top](doc/images/rot_top_1ghz_final.png)
 
-The 1 GHz grade's routed top: the same outline, partitions and pins as release 1.1 (layout of 8562107).
+The 1 GHz grade's routed top: the same outline, partitions and pins as release 1.1 (layout of release 1.3).
+
+![the spare islands of the grade's top](doc/images/rot_top_1ghz_spares.png)
+
+The top's 26 spare islands (green) with routing and other cells hidden; the south row channel between x = 60 and
+160 um is kept free of islands (release 1.3). The lane's islands are in `doc/images/rot_lane_1ghz_spares.png`.
 
 ## Targets and results, 1 GHz grade
 
-All figures are from the grade's whole sign-off runs on the layouts of 1445ba5 (partitions) and 8562107 (top),
-with flat timing and the project's checks on the same layouts (`runs/2026-12-21-grade-1ghz-closure.rst`). The
-release build of 15951ea rebuilt these layouts byte for byte and gave the same figures
-(`runs/2026-12-21-grade-1ghz-release-build.rst`).
+All figures are from the grade's whole sign-off runs on release 1.3's layouts in the working build, made by the
+layout scripts of 71cdfcb, with flat timing and the project's checks on the same layouts
+(`runs/2026-12-22-release-1.3.rst`).
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs and with `--release`, from a clean checkout of 15951ea (release 1.2) |
-| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +55.1 ps, buffer +136.7 ps, top +22.9 ps; flat +15.3 ps (estimate) |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +10.3 ps, buffer +11.9 ps, top +10.2 ps; flat +10.3 ps |
-| partition clock arrivals (design review R4) | within 20 ps | within 14.2 ps at SS and 9.1 ps at FF in flat timing |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs with the spares in |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +78.1 ps, buffer +134.2 ps, top +40.5 ps; flat +18.5 ps (estimate) |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +0.3 ps, buffer +11.8 ps, top +9.6 ps; flat +6.7 ps |
+| partition clock arrivals (design review R4) | within 20 ps | within 6.8 ps at SS and 11.1 ps at FF in flat timing |
 | engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`), 8.2 us a tile |
 | bank read latency, bench and flat timing at 1 GHz | at most 8 cycles, equal | 6 cycles for all 32 lane/bank pairs in the bench, 6 cycles at every lane's farthest bank in flat timing |
 | die area at each level | the released outline | lane 6,736 um2, buffer 13,465 um2, top 55,109 um2, the released dies |
-| utilization of each partition | at most 58% (release 1.1: 56%) | lane 55.4%, buffer 55.9% placed with allowances; 56.4% and 55.2% at sign-off |
+| utilization of each partition, spares counted | at most 58% (release 1.1: 56%) | lane 56.1%, buffer 56.1% placed with allowances; 56.9% and 55.3% at sign-off |
+| spare islands | about 2% of synthesized cells, every logic cell within 30 um (50 um in the top's south band) | lane 20 islands, 305 cells, 40.1 um2, worst 17.4 um; buffer 11, 168, 22.1 um2, 26.2 um; top 26, 397, 52.3 um2, 27.8 um and 49.5 um in the band |
 | plain channels between partitions | at most 8 um | 7.992 um and 5.40 um |
-| SLVT share | at most 25% of cells at every level | lane 0.41%, buffer 0.02%, top 4.61%, whole design 1.59% |
+| SLVT share | at most 25% of cells at every level | lane 0.21%, buffer 0.02%, top 4.01%, whole design 1.20% |
 | static IR drop inside each partition | 0.5% a rail | lane 0.28% (VDD) and 0.27% (VSS), buffer 0.43% and 0.41% (estimate) |
-| static IR drop, top grid, fed at the bumps | 2.5% a rail | 2.19% (VDD) and 1.92% (VSS), worst at the buffer (estimate) |
-| power in the workload at 1 GHz | none | lane 12.97 mW, buffer 61.50 mW, top run 117.4 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
-| partition view margin | router's setup at SS at least +20 ps when the views are written | lane +48.3 ps, buffer +106.8 ps |
-| top's global route before detailed routing | no edge over capacity | not met: 30 edges over in the south row channel; detailed routing clears them. Three attempts missed (best 27, scratch layout a3-2); a row of `signoff/pending` |
+| static IR drop, top grid, fed at the bumps | 2.5% a rail | 2.20% (VDD) and 1.93% (VSS), worst at the buffer (estimate) |
+| power in the workload at 1 GHz | none | lane 13.04 mW, buffer 61.58 mW, top run 117.7 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
+| partition view margin | router's setup at SS at least +20 ps when the views are written | lane +71.3 ps, buffer +104.5 ps |
+| top's global route before detailed routing | no edge over capacity | not met: 34 edges over at the routing stage's first global route, 27 gcells after repair in the south row channel; detailed routing clears them. The fourth attempt's best structure gives 7 (`make trial-south-channel`) but leaves slew misses; a row of `signoff/pending` |
 
 ## Targets and results, release 1.1
 
@@ -156,13 +170,22 @@ Closed:
 - Release 1.2 (15951ea): `make signoff`, `--release` on the grade's three configurations and `make handoff` from
   a clean checkout, with release 1.1's databases as released (`runs/2026-12-21-grade-1ghz-release-build.rst`).
 
+- Release 1.3: spare islands at every grade level, with the spare check and its faults, the scan trace's list of
+  unused spare flops, the spare lists in the grade's hand-off, design review rows H1 to H5, and every grade level
+  signed off with the spares in (`runs/2026-12-22-release-1.3.rst`).
+
 Open:
-- The 1 GHz top's global route ends its routing stage with 30 gcell edges over capacity (21 on M3), all in the
-  south row channel, where the streams that cross the die and the ring bus have their repeater chains; a row of
-  `signoff/pending`. The port branches took it from 62 to 30; a register file region in the north row channel
-  made it 198; the crossing streams and the ring bus on M6 and M7 over the south lanes cleared most of the channel
-  but moved the load into the unit regions (best 27). Detailed routing clears them and sign-off's routing and DRC
-  checks pass (`runs/2026-12-21-grade-1ghz-closure.rst`).
+- The 1 GHz top's global route ends its routing stage with 34 gcell edges over capacity at the first global route
+  (22 on M3, at the regions' corners and the channels' ends beside the M7 strap columns) and 27 gcells after the
+  repair in the south row channel; a row of `signoff/pending`. Release 1.2's records had placed its 30 first-route
+  edges by the map after repair. The fourth attempt's best structure (the crossing streams and the ring bus over
+  the lanes, far stages at the regions' south ends, the unit gates in their regions) gives 7 edges, but its
+  unrepeated wires over the lanes miss the slew limit at 117 drivers, so it is a trial (`make
+  trial-south-channel`), not the release. Detailed routing clears the overflow and sign-off's routing and DRC
+  checks pass.
+- The grade lane's hold at FF is +0.3 ps, on the input `alloc_bank[2]` against its port budget (release 1.2:
+  +10.3 ps); the lane's ports have 43.6 ps or more in flat timing. The top's south band has a spare reach of
+  49.5 um against its 50 um.
 - The sign-off bench checks each `ENGINE_STATUS` read against a window of cycles, since it may not reach inside
   the design; only the probe of `make test-assertions-eco` checks the exact cycle. The open flag's term in the
   status cannot be told apart at the ports in this design, and no run takes a lane past 32 packets in flight
