@@ -579,14 +579,14 @@ top scan ports in mode func               588 ps, min 0                   500 ps
 resets and crossings, bound               1.176 ns                        1.000 ns
 partition ports in mode func              706 ps, min 0 / -40 ps          600 ps, min 0 / -40 ps
 partition ports in mode shift             6.0 ns, min 0 / -40 ps          6.0 ns, min 0 / -40 ps
-lane power in the workload                10.99 mW                        12.97 mW
-buffer power in the workload              52.41 mW                        61.50 mW
+lane power in the workload                10.99 mW                        13.04 mW
+buffer power in the workload              52.41 mW                        61.58 mW
 SRAM allowances                           4.0 mW a bank, 3.0 mW a         4.71 mW a bank, 3.53 mW a
                                           context SRAM                    context SRAM
 drop inside a partition, worst rail       0.24% (lane), 0.37% (buffer)    0.28% (lane), 0.43% (buffer)
-top grid drop, VDD / VSS                  1.87% / 1.64%                   2.19% / 1.92%
-top setup at SS / hold at FF              +31.6 / +8.6 ps                 +22.9 / +10.2 ps
-flat setup at SS / hold at FF             +24.6 / +8.8 ps                 +15.3 / +10.3 ps
+top grid drop, VDD / VSS                  1.87% / 1.64%                   2.20% / 1.93%
+top setup at SS / hold at FF              +31.6 / +8.6 ps                 +40.5 / +9.6 ps
+flat setup at SS / hold at FF             +24.6 / +8.8 ps                 +18.5 / +6.7 ps
 ========================================  ==============================  ==============================
 
 All power and drop figures rest on the SRAMs' typical views and are estimates. The 40/20/40 split of the partition
@@ -595,12 +595,13 @@ setup slack at SS and 60 ps of hold at FF.
 
 The grade's top hangs the registers of each edge's stream ports on a clock branch of their own, balanced to the
 top's mean arrival at SS and FF, so the stream port budgets count from a mean that the port registers share. The
-port registers lie within 28.2 ps of the mean at SS (limit 50 ps). The partitions' views at 1 GHz agree with flat
+port registers lie within 14.6 ps of the mean at SS (limit 50 ps). The partitions' views at 1 GHz agree with flat
 timing at the lane-buffer ports within 12.0 ps in setup and 9.2 ps in hold at SS, against the router's extraction
 of the top, and within 9.3 and 5.5 ps against sign-off's.
 
-The grade's top also ends its routing stage's global route with gcell edges over capacity, 30 of them in the south
-row channel, which detailed routing clears.
+The grade's top also ends its routing stage's first global route with 34 gcell edges over capacity, and the route
+after repair with 27 gcells in the south row channel, which detailed routing clears. The grade's figures in this
+table are release 1.3's, with the spare cells in.
 
 Spare cells (1 GHz grade)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
