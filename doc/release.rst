@@ -44,6 +44,10 @@ What has been run
        enable is on ``scan_en``
    * - release 1.1 rebuilt in the working build by 71cdfcb's scripts
      - the DEF, netlist and SPEF digests of the lane, the buffer and the top equal to ``runs/release-1.1.sha256``
+   * - release build, clean clone of 71cdfcb, ``make -j2 signoff THREADS=4`` (3 hours 11 minutes)
+     - SIGNOFF PASS for all seven configurations; release 1.1's digests and GDS equal; the grade's nine digests
+       (``runs/release-1.3.sha256``) and three GDS equal to the working build's; ``--release`` PASS on the three
+       grade configurations; ``make handoff`` 54 and 57 files (release 1.3 record, section Release 1.3 build)
 
 What the grade does not sign off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -170,3 +170,23 @@ What was not run
 
 - The trial's balance, timing ECO and sign-off.
 - A metal-only change that uses a spare. The spare check judges a base with every spare unused.
+
+Release 1.3 build
+-----------------
+
+A clean clone of 71cdfcb beside the locked limits, with an empty build folder:
+
+- ``make -j2 signoff THREADS=4`` took 3 hours 11 minutes (04:59 to 08:10, beside a CI run and working-build
+  sign-off runs). SIGNOFF PASS for rot_lane (29 checks), rot_buffer (29), rot_top (30) and rot_top_engine_status
+  (31) with release 1.1's figures, and for rot_lane_1ghz (29), rot_buffer_1ghz (29) and rot_top_1ghz (30) with the
+  spares in. The project's checks pass on all three tops (the grade's with the spare check on every level and the
+  spare scan fault), and flat timing passes on all three.
+- ``make compare-release REFERENCE=`` release 1.2's build: release 1.1's seven recorded digests equal, and its four
+  GDS files 0 differing shapes by the per-layer XOR.
+- The grade's nine DEF, netlist and SPEF files equal to the working build's (``runs/release-1.3.sha256``), and its
+  three GDS files 0 differing shapes by the XOR.
+- ``signoff run --release`` on rot_lane_1ghz, rot_buffer_1ghz and rot_top_1ghz: SIGNOFF PASS, 29, 29 and 30
+  checks. The same three runs in the working build also passed.
+- ``make -j2 handoff THREADS=4`` (2 minutes 35 seconds after the build): 54 files for release 1.1 and 57 for the
+  grade (230 MB, the three spare lists added), 25 of each marked as estimates.
+- CI (``.ci/run``, empty home folder, clean clone of 71cdfcb) passed in 1,095 s beside the release build.
