@@ -110,7 +110,8 @@ build/%/reports/floorplan_check.rpt: build/%/place.def scripts/check_floorplan.t
 # partitions' floorplan check holds the same items. The fault target passes only when the check fails on a copy with an island removed and on
 # one with an island moved.
 define spare_check_rule
-build/%/reports/spare_check_$(1).rpt: build/%/$(1).def scripts/check_spares.tcl flow/common.tcl flow/%.tcl
+build/%/reports/spare_check_$(1).rpt: build/%/$(1).def scripts/check_spares.tcl scripts/read_layout.tcl flow/common.tcl \
+		flow/%.tcl
 	$$(flow_env) FLOW_DEF=build/$$*/$(1).def FLOW_SPARE_LIST=build/$$*/reports/spares_$(1).tsv $$(VIEWER) -log build/$$*/spare_check_$(1).log scripts/check_spares.tcl
 	grep '^check ' build/$$*/spare_check_$(1).log > $$@
 endef

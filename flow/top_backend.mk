@@ -140,7 +140,7 @@ trial-south-channel: build/rot_top_$(GRADE)/scan.odb flow/rot_top/south_channel.
 # A top's placement after the tree, with the congested gcells of the routing stage's first global route (red) and
 # of its route after repair (orange), drawn by KLayout.
 build/%/images/route_congestion.png: build/%/cts.def build/%/reports/route_congestion_first.rpt scripts/layout_boxes.tcl \
-		scripts/draw_congestion.py
+		scripts/read_layout.tcl scripts/draw_congestion.py
 	mkdir -p $(@D)
 	$(flow_env) FLOW_DEF=$< FLOW_BOXES=build/$*/layout_boxes.txt $(VIEWER) -log build/$*/layout_boxes.log \
 		scripts/layout_boxes.tcl > /dev/null

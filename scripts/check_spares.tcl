@@ -2,13 +2,7 @@
 # DEF itself and ends with its own verdict.
 set standalone [expr {[info procs judge] eq ""}]
 if {$standalone} {
-    source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    read_def $::env(FLOW_DEF)
-    set block [ord::get_db_block]
+    source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
     set dbu [$block getDbUnitsPerMicron]
     set failures {}
     proc judge {name passed detail} {

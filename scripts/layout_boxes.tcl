@@ -1,12 +1,5 @@
 # Writes the die, partitions, regions and cells of a DEF as boxes in database units, for the congestion picture.
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $::env(FLOW_DEF)
-
-set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 set out [open $::env(FLOW_BOXES) w]
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
