@@ -44,8 +44,9 @@ function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(or $(FUNCTION_CHECKS_$*),$(FUNCTION_CHECKS)) \
 		--out build/signoff_function/$*
 
-# The ECO's configuration and the grade's top read the patched RTL and bench.
-function-rot_top_engine_status function-rot_top_$(GRADE): eco-src
+# The ECO's configuration and the grade's top read the patched RTL and bench, in their function checks and in
+# their whole sign-off runs.
+function-rot_top_engine_status function-rot_top_$(GRADE) signoff-rot_top_$(GRADE): eco-src
 
 # The buffer's own mutants count the bank latency bench beside the top's.
 test-mutants: mutants-rot_top mutants-rot_buffer
