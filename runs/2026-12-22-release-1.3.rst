@@ -190,3 +190,24 @@ A clean clone of 71cdfcb beside the locked limits, with an empty build folder:
 - ``make -j2 handoff THREADS=4`` (2 minutes 35 seconds after the build): 54 files for release 1.1 and 57 for the
   grade (230 MB, the three spare lists added), 25 of each marked as estimates.
 - CI (``.ci/run``, empty home folder, clean clone of 71cdfcb) passed in 1,095 s beside the release build.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine that made the runs above was replaced. On its successor, in the working build at 079f752 (42b32b6 for
+the top's run), at 4 threads:
+
+- ``make -j2 signoff-1ghz THREADS=4`` rebuilt the grade's partitions and top. All nine DEF, netlist and SPEF files
+  equal ``runs/release-1.3.sha256`` (``sha256sum -c``). The partitions' whole runs ended SIGNOFF PASS (29 and 29
+  checks, +78.1 / +0.3 ps and +134.2 / +11.8 ps). The top's first run stopped on its function checks: the patched
+  bench that it reads had not been made, since ``make signoff-1ghz`` relied on release 1.1's half of
+  ``make signoff`` to patch it. 42b32b6 makes the grade top's run depend on the patched sources; the top's whole
+  run then ended SIGNOFF PASS (30 checks, +40.5 / +9.6 ps, 117.66 mW).
+- ``make -j2 checks-1ghz flat-timing-1ghz``: the spare check passes on the three routed DEFs with the figures
+  above (20, 11 and 26 islands, worst reach 17.4, 26.2 and 27.8 um, band 49.5 um); flat timing passes at +6.7 ps
+  hold at FF with the partitions' arrivals within 11.1 ps, and a bank read of 6 cycles at every lane's farthest
+  bank. ``make check-spares-fault-rot_lane_1ghz`` fails the check on the missing and on the moved island, as it
+  should, with the layout reader shared by the spare check and the congestion picture (079f752).
+- CI (``.ci/run``, empty home folder, clean clone of db7413e) passed in 686 s, beside the rebuild.
+
+Release 1.1's half and the hand-off were not rebuilt on this machine.

@@ -647,6 +647,27 @@ file.
      - n/a
      - n/a
 
+   * - release 1.3 grade rebuilt on a replaced machine, whole sign-off runs
+     - 079f752 (top at 42b32b6)
+     - rot_lane_1ghz, rot_buffer_1ghz, rot_top_1ghz
+     - SIGNOFF PASS each; databases equal to release 1.3's digests
+     - +78.1, +134.2, +40.5
+     - 0
+     - +0.3, +11.8, +9.6
+     - not read
+     - 0
+     - spares 40.1, 22.1 and 52.3 um2
+   * - ``make test`` through the CI script on a clean clone with an empty home folder
+     - db7413e
+     - every level of both grades, function, early and mutants
+     - pass, 686 s beside the rebuild
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for
 it. The global route record has the analysis.
