@@ -100,7 +100,8 @@ build/%/reports/checks_place.rpt: build/%/place.odb flow/checks.tcl
 	$(flow_env) FLOW_STAGE=place $(PNR) -log build/$*/checks_place.log flow/checks.tcl
 	grep '^check ' build/$*/checks_place.log > $@
 
-build/%/reports/floorplan_check.rpt: build/%/place.def scripts/check_floorplan.tcl flow/common.tcl flow/%.tcl \
+build/%/reports/floorplan_check.rpt: build/%/place.def scripts/check_floorplan.tcl scripts/read_layout.tcl flow/common.tcl \
+		flow/%.tcl \
 		signoff/%.limits.toml
 	$(flow_env) FLOW_DEF=build/$*/place.def $(VIEWER) -log build/$*/floorplan_check.log scripts/check_floorplan.tcl
 	grep '^check ' build/$*/floorplan_check.log > $@

@@ -1,13 +1,6 @@
-source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
-
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $::env(FLOW_DEF)
+source [file join [file dirname [file normalize [info script]]] read_layout.tcl]
 
 set tech [[ord::get_db] getTech]
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
