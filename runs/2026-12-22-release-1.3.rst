@@ -208,6 +208,10 @@ the top's run), at 4 threads:
   hold at FF with the partitions' arrivals within 11.1 ps, and a bank read of 6 cycles at every lane's farthest
   bank. ``make check-spares-fault-rot_lane_1ghz`` fails the check on the missing and on the moved island, as it
   should, with the layout reader shared by the spare check and the congestion picture (079f752).
-- CI (``.ci/run``, empty home folder, clean clone of db7413e) passed in 686 s, beside the rebuild.
+- CI (``.ci/run``, empty home folder, clean clone of db7413e) passed in 686 s, beside the rebuild, and on 8d1ebaf
+  in 550 s.
+- The floorplan check reads its layout with the same shared reader (the commit after 8d1ebaf): on the grade
+  partitions' placed DEFs it passes with the figures above, and it fails ``spare_mix`` on the lane's copy without
+  island 3.
 
 Release 1.1's half and the hand-off were not rebuilt on this machine.

@@ -658,9 +658,9 @@ file.
      - 0
      - spares 40.1, 22.1 and 52.3 um2
    * - ``make test`` through the CI script on a clean clone with an empty home folder
-     - db7413e
+     - db7413e and 8d1ebaf
      - every level of both grades, function, early and mutants
-     - pass, 686 s beside the rebuild
+     - pass, 686 s beside the rebuild, and 550 s alone
      - n/a
      - n/a
      - n/a
