@@ -101,7 +101,9 @@ beats already transferred. A source that keeps the rule therefore never sees ``s
 
 A source that breaks the rule (a ninth beat in one burst, or a burst started while the bit is low) is not
 rejected. The beat enters the input skid buffer, and when the lane's FIFO is full ``s_axis_tready`` falls for
-every lane until that FIFO has room again. No beat is lost or reordered, but the other lanes wait.
+every lane until that FIFO has room again. No beat is lost or reordered, but the other lanes wait. A source that
+has broken the rule keeps it again for the bursts that it starts after a cycle in which ``s_axis_tready`` is high
+and it offers no beat.
 
 Input packet
 ~~~~~~~~~~~~
@@ -174,7 +176,7 @@ one ring cycle later unless this node takes it.
 bits     field        meaning
 =======  ===========  ====================================================================
 31:30    kind         01 read request, 10 write request, 11 reply, 00 other
-29:26    hop          requests only: 0 addresses this node
+29:26    hop          requests only: 0 addresses this node; 0 in a reply
 25:24    status       replies only: 00 done, 01 core in reset, 10 no such register
 23:16    address      register address
 15:0     data         write data in a write request and its reply, register value in a
@@ -202,7 +204,8 @@ address     name            domain  access  reset value             description
 0x00        ID              ring    RO      0x5254                  block identifier
 0x01        RING_STATUS     ring    RO      0x0001                  bit 0: core in reset
 0x02        SCRATCH         ring    RW      0x0000                  free for software
-0x10        CTRL            core    RW      0x0000                  bits 3:0: invert for lanes 3 to 0
+0x10        CTRL            core    RW      0x0000                  bits 3:0: invert for lanes 3 to 0,
+                                                                    bits 15:4 read 0
 0x11        BANK_FREE       core    RO      0x00FF                  bits 7:0: bank n is in the free pool
 0x12-0x15   TILES0-3        core    RO      0x0000                  output packets handed to the merger by
                                                                     lane 0 to 3, modulo 65536
@@ -211,9 +214,10 @@ address     name            domain  access  reset value             description
                                                                     bit 4: engine idle (from release 1.1)
 ==========  ==============  ======  ======  ======================  =========================================
 
-A read of another address, or a write to one, is answered with status 10 and data 0, and release 1.0 answers
-0x1A so too. A write to a read-only register is ignored and answered with status 00. ``CTRL`` is static: a lane
-samples its invert bit when it accepts a tile's header, so a change takes effect from the next tile on each lane.
+A read of another address, or a write to one, is answered with status 10 and data 0 three ring cycles after the
+request, also while the core is in reset, and release 1.0 answers 0x1A so too. A write to a read-only register is
+ignored and answered with status 00. ``CTRL`` is static: a lane samples its invert bit when it accepts a tile's
+header, so a change takes effect from the next tile on each lane.
 
 Engine status
 ~~~~~~~~~~~~~
@@ -243,6 +247,9 @@ read meeting a beat            the value counts every beat transferred up to two
                                and a trailer in them still shows its packet in flight
 =============================  ==========================================================================================
 
+With the core running, the core takes the read value of a request that was on ``ring_in`` in ring cycle t at the
+4th or 5th rising edge of ``core_clk`` after the ``ring_clk`` edge that starts ring cycle t+3.
+
 A read of 0x0010 therefore means that, two core cycles before the core took the read, no packet was open on either
 stream. The controller stops the page DMA from starting packets before it reads the register, and an idle read then
 means that a core reset abandons nothing on either stream.
@@ -270,9 +277,12 @@ after core reset    ``s_axis_tready`` and ``s_axis_lane_ready`` rise together no
                     edge of ``core_clk`` after ``core_rst_n`` is sampled high, and the cycle in which they are
                     first seen high can transfer a beat. Every lane and bank is idle, so the first beat for each
                     lane must be a header.
-ring reset alone    ``ring_rst_n`` low for at least 4 ring cycles. The ring node is cleared, ``ring_out_valid``
-                    is low and words on ``ring_in`` are dropped. ``CTRL`` and every other core register keep
-                    their values, and tiles in flight are not disturbed.
+ring reset alone    ``ring_rst_n`` low for at least 4 ring cycles. The ring node is cleared, ``SCRATCH``
+                    included. From the 6th rising edge of ``ring_clk`` after the pin falls, ``ring_out_valid``
+                    is low and words on ``ring_in`` are dropped. A word on an earlier edge may still be
+                    forwarded or taken, and a core-register write that the node has taken may be performed
+                    without a reply. ``CTRL`` and every other core register keep their values, and tiles in
+                    flight are not disturbed.
 after ring reset    Words on ``ring_in`` are taken from the 4th rising edge of ``ring_clk`` after
                     ``ring_rst_n`` is sampled high. ``RING_STATUS`` reads 1 until the core status has passed the
                     synchronizer, at most 3 ring cycles.
@@ -296,7 +306,9 @@ All outputs are driven by registers and all inputs go straight into registers, e
 port           dir  width  description
 =============  ===  =====  ========================================================================
 clk            in   1      core clock
-rst_n          in   1      core reset, synchronous, registered once more inside the lane
+rst_n          in   1      core reset, synchronous, registered once more inside the lane, low for
+                           at least 16 cycles. Inputs are taken from the second cycle in which it
+                           is high.
 scan_en        in   1      scan shift enable
 scan_in        in   4      scan chain inputs
 scan_out       out  4      scan chain outputs
@@ -324,7 +336,8 @@ br_rot         out  2      rotation code of the read
 bd_valid       in   1      read data valid
 bd_data        in   64     output block, pixel (y, x) of the block at bit 8y+x
 cfg_invert     in   1      invert the output pixels (static)
-stat_done      out  1      pulse: an output packet's trailer was sent to the merger
+stat_done      out  1      pulse in the cycle in which an output packet's trailer is on
+                           ``out_valid``
 stat_error     out  1      pulse with ``stat_done`` when the packet's status is nonzero
 =============  ===  =====  ========================================================================
 
@@ -346,8 +359,8 @@ with exactly one grant, of the lowest-numbered free bank, as soon as a bank is f
 reset and holds the last bank granted while ``alloc_grant`` is low. Requests of several lanes in
 one cycle are granted in round-robin order, starting with the next lane after the one granted last (lane 0 after
 reset). A lane returns a bank with ``free_valid`` after the data of its last
-read has arrived. A request made while the lane already holds two banks waits until it has released one. A second
-request before the grant is ignored.
+read has arrived. A request made while the lane already holds two banks waits until it has released one. A lane
+sends no second request before its grant.
 
 Bank access
 ~~~~~~~~~~~
@@ -402,7 +415,9 @@ are driven by registers and all inputs go straight into registers.
 port           dir  width  description
 =============  ===  =====  ========================================================================
 clk            in   1      core clock
-rst_n          in   1      core reset, synchronous, registered once more inside the buffer
+rst_n          in   1      core reset, synchronous, registered once more inside the buffer, low for
+                           at least 16 cycles. Inputs are taken from the second cycle in which it
+                           is high.
 scan_en        in   1      scan shift enable
 scan_in        in   2      scan chain inputs
 scan_out       out  2      scan chain outputs

@@ -90,8 +90,9 @@ Units
      - ``rot_clock_gate``
      - wrapper of the kit's integrated clock gate, opened during reset
 
-The tile width ``TILE_W`` is a parameter of every level (96 to 128 in steps of 8, 128 by default). It sets the strip
-buffers, the number of bank words used, (``TILE_W``/8)^2, and the cycles per tile.
+The tile width ``TILE_W`` is a parameter of ``rot_lane`` and ``rot_buffer`` and of their units (96 to 128 in steps
+of 8, 128 by default), and ``rot_top`` builds both partitions at 128. It sets the strip buffers, the number of bank
+words used, (``TILE_W``/8)^2, and the cycles per tile.
 
 Unit pipelines
 --------------
@@ -557,13 +558,13 @@ The south band
 Size
     The count is about 2% of each level's synthesized cells. The 58% bound of the partitions counts the spares.
 
-    ==============  =======  ======  ========  =====================  ===============
-    level           islands  cells   area      share of synth. cells  worst reach
-    ==============  =======  ======  ========  =====================  ===============
-    rot_lane_1ghz   20       305     40.1 um2  2.2% of 13,945         17.4 um
-    rot_buffer_1ghz 11       168     22.1 um2  2.5% of 6,715          26.2 um
-    rot_top_1ghz    26       397     52.3 um2  3.3% of 12,185         27.8 um, band 49.5 um
-    ==============  =======  ======  ========  =====================  ===============
+    ================  =======  ======  ========  =====================  ======================
+    level             islands  cells   area      share of synth. cells  worst reach
+    ================  =======  ======  ========  =====================  ======================
+    rot_lane_1ghz     20       305     40.1 um2  2.2% of 13,945         17.4 um
+    rot_buffer_1ghz   11       168     22.1 um2  2.5% of 6,715          26.2 um
+    rot_top_1ghz      26       397     52.3 um2  3.3% of 12,185         27.8 um, band 49.5 um
+    ================  =======  ======  ========  =====================  ======================
 
     The worst reach is that of the routed layouts in the release 1.3 record. The top's count is above 2% because
     its cells are spread over the two row channels and the die-edge strips beside the regions as well as the
