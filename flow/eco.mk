@@ -1,10 +1,12 @@
 # FUNCTIONAL ECO: ENGINE STATUS
 # Release 1.1 adds ENGINE_STATUS to the released top as a functional ECO. Its RTL and bench changes are patches,
-# applied here to a copy of the sources, so that rtl/ and tb/ still build release 1.0 unchanged.
+# applied here to a copy of the sources, so that rtl/ and tb/ still build release 1.0 unchanged. The core
+# registers' request arming (eco/core_request/) is applied after it: the core takes a ring request only once it
+# has seen the request low since its own reset ended.
 ECO := engine_status
 ECO_DIR := build/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
-ECO_RTL_PATCH := eco/$(ECO)/rtl.patch
+ECO_RTL_PATCHES := eco/$(ECO)/rtl.patch eco/core_request/rtl.patch
 ECO_TB_PATCH := eco/$(ECO)/tb.patch
 
 -include tools/eco.mk
@@ -12,11 +14,13 @@ ECO_TB_PATCH := eco/$(ECO)/tb.patch
 # PATCHED SOURCES
 # The RTL and the bench are patched apart, so that a change of the bench alone leaves the synthesis and the ECO
 # as they are.
-$(ECO_SRC)/rtl/.patched: $(ECO_RTL_PATCH) $(wildcard rtl/*.v)
+$(ECO_SRC)/rtl/.patched: $(ECO_RTL_PATCHES) $(wildcard rtl/*.v)
 	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
 	cp -r rtl $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	for patch in $(ECO_RTL_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	touch $@
 
 $(ECO_SRC)/tb/.patched: $(ECO_TB_PATCH) $(wildcard tb/*.sv tb/*/*.sv tb/cells/*.v)
