@@ -24,10 +24,11 @@ include tools/sim.mk
 # coverage at the top and on the release 1.1 ECO's patched RTL and bench, the design checks of the 1 GHz grade,
 # both benches with assertions enabled, the bank latency bench, the lane's flow through placement with its checks,
 # equivalence of that netlist, early sign-off of every level of both grades, and the mutants of the top-level
-# bench. Each step writes only its own files, so they run side by side under make -j, the mutants first because
-# they take longest.
+# bench, and the core request bench across resets on the patched sources and on a copy without the request
+# arming, where it must fail. Each step writes only its own files, so they run side by side under make -j, the
+# mutants first because they take longest.
 test: test-mutants test-function test-assertions test-assertions-eco test-latency test-model layout-ci \
-	equiv-rot_lane early
+	equiv-rot_lane early test-core-request test-core-request-unmended
 
 test-model:
 	python3 -m unittest discover -s model
