@@ -347,7 +347,8 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
      - the trial's record; ``make timing-groups-LEVEL``
    * - G4
      - The partitions' flow constraints time ``scan_en`` as a functional input at the partition budget, which
-       sign-off never times (held at 0 in mode func, 6 ns in mode shift). At 1 GHz that target headed the
+       sign-off never applies (held at 0 in mode func, timed at the 10 ns period with its 6 ns budget in mode
+       shift). At 1 GHz that target headed the
        buffer's paths after the tree (+3.1 ps) and made repair size trees of 2,000 to 4,500 sinks for it.
      - medium
      - The grade's partition flow constraints give ``scan_en`` four core periods, as the top's do, with the reason

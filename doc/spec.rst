@@ -267,8 +267,9 @@ ring      ``ring_clk``                        10 ns       10 ns
 
 The two clocks are asynchronous. Setup uncertainty is 35 ps and hold uncertainty 8 ps on every clock, with 5%
 early and late derates on cells and nets and 10% on the SRAMs, whose views are typical only. Setup is signed off
-at SS and hold at SS and FF. In mode ``func`` ``scan_en`` is held at 0, and in mode ``shift`` at 1 with both clocks
-at 100 MHz.
+at SS and hold at SS and FF. In mode ``func`` ``scan_en`` is held at 0. In mode ``shift`` both clocks run at 100 MHz
+and ``scan_en`` is free, so that it is timed from its port to every scan enable and clock gate test enable pin
+against the scan ports' shift budget (6 ns at a partition's ports, 5 ns at the top's).
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is synchronized in its own domain and then used
 as a synchronous reset, since the kit's scan flops have no asynchronous reset. A partition's ``rst_n`` is the
@@ -283,7 +284,8 @@ core's acknowledge, or after 16 ring cycles without one it is answered as core i
 
 All flops are scan flops, in chains of one clock domain each. Synchronizer stages stay consecutive in a chain and
 never end one. Every clock gate has its test enable on ``scan_en``. The flow times and repairs with ``scan_en``
-free, so that shift paths get hold repair, and sign-off holds it by case analysis in each mode.
+free, so that shift paths get hold repair. Sign-off holds it at 0 by case analysis in mode ``func`` and times it
+in mode ``shift``.
 
 Memories
 --------
