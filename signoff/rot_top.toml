@@ -64,7 +64,7 @@ reason = "four-phase request and acknowledge between the ring node and the core 
 scheme = "qualified"
 from = ["u_ring_node.core_write", "u_ring_node.core_wdata", "u_ring_node.core_index"]
 to = ["u_core_regs.cap_write", "u_core_regs.cap_wdata", "u_core_regs.cap_index"]
-reason = "access held on the ring side while the request is high; the core captures it under an enable from the request synchronizer"
+reason = "access held on the ring side while the request is high; the core captures it under an enable from the request synchronizer. Release 1.0's core can also take a request that was already high when it left reset, including the ring node's state before its own reset at power-up; release 1.1's ECO and the 1 GHz grade mend it"
 
 [[crossing]]
 scheme = "qualified"

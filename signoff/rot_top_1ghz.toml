@@ -66,7 +66,7 @@ reason = "four-phase request and acknowledge between the ring node and the core 
 scheme = "qualified"
 from = ["u_ring_node.core_write", "u_ring_node.core_wdata", "u_ring_node.core_index"]
 to = ["u_core_regs.cap_write", "u_core_regs.cap_wdata", "u_core_regs.cap_index"]
-reason = "access held on the ring side while the request is high; the core captures it under an enable from the request synchronizer"
+reason = "access set on the ring side before the request rises and held until the acknowledge; the core captures it under an enable from the request synchronizer, and only for a request that it has seen low since its own reset ended, so no access held from before a reset is taken"
 
 [[crossing]]
 scheme = "qualified"
