@@ -42,6 +42,49 @@ while {$found} {
     }
 }
 puts "timing eco: [llength $unloaded] clock buffers without loads removed"
+
+# PORT BUFFERS
+# Repair on the global routes may join logic to an input port past its buffer, to win a few ps on the port's
+# path. Those loads get a buffer beside the port again, and the port's net and that buffer are kept from repair,
+# so that every input port meets a buffer before its logic.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+        if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            lappend logic $iterm
+        }
+    }
+    if {$logic eq {}} {
+        continue
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_master] port_buffer_$name]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers [$buffer getName]
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [$buffer getName]]
+}
+puts "timing eco: [llength $port_buffers] port buffers put back ([join $port_buffers {, }])"
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin
 
