@@ -7,15 +7,16 @@ design = "eco/engine_status/design.json"
 views = "final_views"
 
 # FUNCTIONAL ECO
-# Release 1.1 adds ENGINE_STATUS to the released top's routed database, all layers. No released cell moves or
-# changes size. The exceptions are the new flops and clock gates of u_engine_status, which join the clock tree,
-# and the released gates that the ECO removes: the cones of the changed registers that the patch replaces, with
-# the repair buffers on them (the ECO's record lists each).
+# Release 1.1 adds ENGINE_STATUS to the released top's routed database, all layers, and the core registers' request
+# arming with it. No released cell moves or changes size. The exceptions are the new flops and clock gates of
+# u_engine_status and the arming flops of u_core_regs, which join the clock tree, and the released gates that the
+# ECO removes: the cones of the changed registers that the patch replaces, with the repair buffers on them (the
+# ECO's records list each).
 [frozen]
 start = "build/rot_top/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-    "u_engine_status.*",
+    "u_engine_status.*", "u_core_regs.armed*", "u_core_regs.seen_q*", "_13275_", "_18148_",
     "_16529_", "_16531_", "_16532_", "_16536_", "_16537_", "_16539_", "_16541_", "_16543_", "_17141_", "_17142_",
     "_17143_", "_17190_", "_17195_", "_17196_", "_17198_", "_17200_", "_17202_", "_17203_", "_17204_", "_17205_",
     "_17207_", "_17209_", "_17210_", "_17211_", "_17213_", "_17215_", "_17216_", "_17217_", "_17221_", "_17222_",
@@ -25,7 +26,7 @@ except = [
     "load_slew16269", "load_slew16297", "load_slew16298", "load_slew16299", "load_slew16323", "load_slew16324",
     "rebuffer2618", "rebuffer2811", "rebuffer3134", "rebuffer3143"
 ]
-reason = "u_engine_status.*: the new registers and clock gates on the clock tree; the rest: released gates and their buffers removed with the cones that the patch replaces"
+reason = "u_engine_status.* and the arming flops of u_core_regs: the new registers and clock gates on the clock tree; the rest: released gates and their buffers removed with the cones that the patch replaces"
 
 [files]
 synth = "build/eco/engine_status/synth/synth.v"

@@ -674,11 +674,15 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set new_insts [lmap inst [$block getInsts] {expr {[info exists is_released([$inst getName])] ? [continue] : $inst}}]
 
-# Every new cell carries the patch's prefix, the repair's buffers too, so that the sign-off's list of new cells is
-# one pattern.
+# The repair's buffers take the patch's prefix, so that the sign-off's list of new cells is one pattern. The
+# patch's own registers keep their names.
+set from_patch {}
+foreach cell $eco_cells {
+    dict set from_patch [db_name [lindex $cell 0]] 1
+}
 set repair_index 0
 foreach inst $new_insts {
-    if {![regexp {^(eco_|u_engine_status\.)} [$inst getName]]} {
+    if {![dict exists $from_patch [$inst getName]] && ![string match eco_* [$inst getName]]} {
         $inst rename eco_repair_$repair_index
         incr repair_index
     }
