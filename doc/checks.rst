@@ -106,11 +106,15 @@ rise to an unknown level counts as an edge there. The netlist runs show those in
 ``xcheck-netlist``, in the top.
 
 The check first found that with both resets at their minimum length and released together from power-up, the
-core left reset before the ring node had cleared its request to the core. The request synchronizer in
-``rot_core_regs`` then carried an unknown value, the core could take a request that was never sent, and ``CTRL``
-read unknown after both resets had ended. The interface now requires the core reset to end no earlier than the
-ring reset at power-up, and the bench follows that order. In the clean build at e62c40a the RTL, partition and
-top netlist runs all pass.
+core left reset before the ring node had cleared its request to the core, and ``CTRL`` read unknown after both
+resets had ended. The interface requires the core reset to end no earlier than the ring reset at power-up, and the
+bench follows that order. The order does not close the case. The bench releases the ring pin at a falling ring
+edge, 5 ns after its last low sample, so the node's reset always acts before the core leaves reset, but with the
+first ring edge late in the pin's low time the node's reset acts up to a ring cycle after the pin rises, and the
+core samples the node's power-up state first. The core registers now take a request only after they have seen it
+low since the core's reset ended, and the core request bench (``make test-core-request``, described in
+``tb/README.rst``) runs that power-up from a request that starts as a ``CTRL`` write, where the registers without
+the arming fail.
 
 Channel widths
 --------------

@@ -6,7 +6,8 @@ errors and mode changes, and the budgets. Each row below is a fault that a case 
 the plan and the test or run that covers it. A second reading of the plan against the requirements added rows
 S1 to S5. Row S7 is a review of the power plan's change for the 2.5% and 0.5% split, which tried to break it.
 Rows E1 onward review the release 1.1 engine status change by working cases through it. Rows G1 to G5 review the
-1 GHz speed grade of release 1.2, and rows H1 to H5 the spare cells and the south row channel of release 1.3.
+1 GHz speed grade of release 1.2, rows H1 to H5 the spare cells and the south row channel of release 1.3, and
+rows J1 and J2 the core request across resets and the timing of ``scan_en`` at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +302,9 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        new flops they stay out of every chain with their scan inputs tied, and full scan is broken. If it does,
        the integration notes' chain lengths (3,170 and 3,171) change.
      - medium
-     - Taken: the ECO splices the new flops, as placed, into the chain whose flop is nearest (all 34 went into
-       chain 19 at one hop beside the merger), and joins their scan enables and the gates' test enables to the
-       nearest branch of the ``scan_en`` tree. Chain 19 is 3,205 flops long.
+     - Taken: the ECO splices the new flops, as placed, into the chain whose flop is nearest (all 37, with the
+       core request's three, went into chain 19 at one hop beside the merger), and joins their scan enables and
+       the gates' test enables to the nearest branch of the ``scan_en`` tree. Chain 19 is 3,208 flops long.
      - scan shift simulation through chains 18 and 19 on the ECO database, ECO sign-off in mode shift
    * - E14
      - Each lane's count sits behind its own clock gate, so the ECO adds four gates and their branches to a
@@ -413,3 +414,23 @@ Rows E1 onward review the release 1.1 engine status change by working cases thro
        repair of a change, and the integration notes state the clock gate's cost.
      - the spare check's tie and clock item; the spare lists in the hand-off and the clock gate's cost in the
        integration notes
+   * - J1
+     - A CTRL write enters the ring while the core is in reset. The node raises its request, gets no acknowledge
+       and answers status 01 at ring cycle 18, but the core leaves reset 13 to 15 ring cycles after the write,
+       sees the request high and performs it. At power-up the node's request keeps its power-up state until the
+       5th ring edge after its pin is first sampled low, which can be a ring cycle after both pins rise together,
+       and a core that leaves reset first takes it, so CTRL can read 0x0005 after power-up.
+     - high
+     - The core registers take a request only after seeing it low since the core's reset ended, where the
+       synchronizer's reset value is no sample. A request raised during the core reset is answered with status
+       01 and never performed, and the node's power-up state is never taken.
+     - ``make test-core-request``, and ``make test-core-request-unmended``, which fails the copy without the
+       arming at releases of 13.5, 14 and 14.5 ring cycles and from a power-up state of a CTRL write
+   * - J2
+     - Every mode ``shift`` held ``scan_en`` at 1 by case analysis, so no sign-off run timed the tree from the
+       ``scan_en`` pin to the scan enable and clock gate test enable pins, and the scan ports' shift budgets
+       passed for ``scan_en`` untimed. The only timing of that tree was the flow's, under four core periods.
+     - medium
+     - Mode ``shift`` leaves ``scan_en`` free, so sign-off times it at the 10 ns period against the 6 ns budget
+       of a partition's ports and the 5 ns of the top's, with the functional paths beside the shift paths.
+     - sign-off in mode ``shift`` at every level of both grades; flat timing in mode ``shift``

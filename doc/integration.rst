@@ -177,16 +177,19 @@ relation to either clock. Since every register resets synchronously, each reset 
 running for the length that the interface gives, section Resets.
 
 At power-up both resets are asserted together, and ``core_rst_n`` is released no earlier than ``ring_rst_n``.
-Until the ring reset has acted, the ring node's request to the core registers is undefined, and a core that is
-already running can take it as an access. Our four-state reset simulation of the top's netlist showed it. With
-both resets at their minimum lengths the core left reset first and ``CTRL`` read back unknown bits. The bench now
-keeps the order and passes.
+The ring node's request to the core registers is undefined until the ring reset has acted, and the node's reset
+synchronizer lets that happen up to a ring cycle after a ring reset of minimum length has ended, so the order
+alone does not keep a running core from seeing it. The core registers therefore take a request only after they
+have seen it low since the core's own reset ended. The node's power-up state is never taken as an access, and a
+request that the node raised while the core was in reset is answered with status 01 and never performed, even
+when the core leaves reset before the node's time-out. The ring master may have to send such a write again.
 
 Later, either domain may be reset alone:
 
 - ``core_rst_n`` alone clears every core register, lane, bank and FIFO and abandons every open packet on both
   streams, while the ring keeps answering. The page DMA and the head formatter must be reset by the same
-  ``core_rst_n``, and the ring master must accept a reply of status 01 (core in reset) to a core register.
+  ``core_rst_n``, and the ring master must accept a reply of status 01 (core in reset) to a core register, which
+  means that the access was not performed.
 - ``ring_rst_n`` alone clears the ring node alone. Configuration and the tiles in flight are kept.
 
 The timing of each case, and the first transfer after it, are in the interface, section Resets.
@@ -240,20 +243,23 @@ level        chains  top scan bits    clock       flops a chain
 ===========  ======  ===============  ==========  =========================
 rot_lane     4       4n to 4n+3       core_clk    1,118
 rot_buffer   2       16, 17           core_clk    966 and 967
-rot_top      2       18, 19           core_clk    3,170 and 3,205 (3,171 in release 1.0)
+rot_top      2       18, 19           core_clk    3,170 and 3,208 (3,171 in release 1.0)
 rot_top      1       20               ring_clk    132
 ===========  ======  ===============  ==========  =========================
 
 The lengths are the register counts of the release build at a635f81 (4,472 a lane, 1,933 in the buffer,
-6,473 in the top's own logic) shared out between the chains. Release 1.1's ECO put its 34 new flops into chain 19 at
-one link beside the merger, where they were placed. Synchronizer stages stay consecutive in a chain
+6,473 in the top's own logic) shared out between the chains. The ECO puts its 37 new flops into chain 19 at one
+link beside the merger, where they were placed. Synchronizer stages stay consecutive in a chain
 and never end one.
 
-In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns. In the functional mode it is held at 0, which the
-sign-off's case analysis assumes, so the chip must hold it low in functional operation. It drives every flop's
-scan enable and every clock gate's test enable, at the top through a buffer tree of its own. Sign-off times it in
-mode ``shift`` alone, so the tester must change it only while both clocks run at the 10 ns shift period, and let
-a whole shift period pass before the next active edge.
+In the shift mode both clocks run at 10 ns. In the functional mode ``scan_en`` is held at 0, which the sign-off's
+case analysis assumes, so the chip must hold it low in functional operation. It drives every flop's scan enable
+and every clock gate's test enable, at the top through a buffer tree of its own. Sign-off times it in mode
+``shift`` alone, from the top's pin with the 5 ns of the scan ports' budget, and from a partition's pin with the
+partition's 6 ns. Its worst setup slack at SS there is +3,614.3 ps in the lane and +3,604.8 ps in the buffer
+(+3,389.7 and +3,414.6 ps in the 1 GHz grade), and every other shift path and every hold check of the mode pass.
+To the ``ring_clk`` registers of chain 20 its bound is the shift period. The tester must therefore change it only
+while both clocks run at the 10 ns shift period, and let a whole shift period pass before the next active edge.
 
 Our scan shift simulation shifts a pattern through every chain of one clock with the other clock stopped. It
 covers shift alone. Capture, fault coverage and the flop order that a tester needs have not been produced.
@@ -377,11 +383,11 @@ its own placement.
      - +11.6 ps
      - +8.6 ps
      - release build at a635f81
-   * - setup slack, shift, SS
-     - +3,706.6 ps
-     - +3,666.8 ps
-     - +608.3 ps
-     - release build at a635f81
+   * - setup slack, shift, SS, with ``scan_en`` timed
+     - +3,614.3 ps, ``scan_en``
+     - +3,604.8 ps, ``scan_en``
+     - +608.3 ps, the reset pin's bound; ``scan_en`` +4,050.8 ps
+     - release 1.4 working build
    * - flat across the levels, setup func SS / hold FF / setup shift SS (estimate)
      - n/a
      - n/a
@@ -520,26 +526,25 @@ register at its farthest bank.
 Release 1.1 top
 ~~~~~~~~~~~~~~~
 
-The top handed off from release 1.1 is the ECO's, from the release 1.1 build at e020d25. The partitions' figures
-in the tables above stand unchanged, and so do those of the top that the table does not repeat.
+The top handed off for release 1.1's function is the ECO's, as laid out in release 1.4 with the core request's
+mend. The partitions' figures in the tables above stand unchanged, and so do those of the top that the table
+does not repeat.
 
 =============================================  ==============================================================
-figure                                         ECO's top, release 1.1 build at e020d25
+figure                                         ECO's top, release 1.4 working build
 =============================================  ==============================================================
-sign-off verdict                               SIGNOFF PASS, and SIGNOFF PASS with ``--release``
-setup slack, func, SS                          +31.6 ps, ``s_axis_tdest`` into the dispatcher
-hold slack, func and shift, FF                 +8.6 ps
-setup slack, shift, SS                         +603.8 ps
-flat, setup func SS / hold FF (estimate)       +24.6 / +8.8 ps
-flat, spread of partition arrivals, SS / FF    10.7 / 12.6 ps (limit 20 ps)
-``core_clk`` mean register arrival, SS / FF    404.8 / 227.6 ps
+sign-off verdict                               SIGNOFF PASS
+setup slack, func, SS                          +34.7 ps
+hold slack, func and shift, FF                 +8.5 ps
+setup slack, shift, SS                         +608.3 ps (reset pin's bound), ``scan_en`` +4,050.8 ps
+flat, setup func SS / hold FF (estimate)       +22.9 / +8.8 ps
+flat, spread of partition arrivals, SS / FF    10.0 / 13.0 ps (limit 20 ps)
 static drop, VDD / VSS (estimate)              1.869% / 1.640%, at u_buffer
 power in the workload at TT (estimate)         99.60 mW, partitions included
-cells                                          31,401 of its own, 109,362 with every partition instance
-SLVT share                                     2.81% of its own, 1.15% with every partition instance
-wire length                                    312,521 um
-DRC and LVS at sign-off                        0 violations; 0 shorts, 0 of 32,511 nets open
-scan chains 18 and 19                          3,170 and 3,205 flops, SCAN PASS on all 21 chains
+cells                                          31,411 of its own, 109,372 with every partition instance
+SLVT share                                     2.79% of its own, 1.14% with every partition instance
+wire length                                    312,817 um
+scan chains 18 and 19                          3,170 and 3,208 flops, SCAN PASS on all 21 chains
 four-state reset check                         pass on the patched RTL and on the ECO's netlist
 =============================================  ==============================================================
 
@@ -556,8 +561,8 @@ notes, section Open items.
 One rule of the flow is still not met, although no sign-off check judges it. The top's global route in its
 routing stage ends with 14 gcell edges over their adjusted capacity in release 1.0's build, each over by one track
 and with free tracks, 13 of them in or just below the row channel south of the buffer. The ECO's incremental
-global route in release 1.1 ends with 58 such edges (59 tracks). Detailed routing clears them to no violation in
-both.
+global route ends with 46 such edges (49 tracks) in release 1.4, and 58 (59 tracks) in release 1.1. Detailed
+routing clears them to no violation in each.
 
 Not covered by any run, and left to the chip: scan capture and fault coverage, crosstalk delay, and the drop in
 the package and the bumps.
@@ -585,23 +590,25 @@ SRAM allowances                           4.0 mW a bank, 3.0 mW a         4.71 m
                                           context SRAM                    context SRAM
 drop inside a partition, worst rail       0.24% (lane), 0.37% (buffer)    0.28% (lane), 0.43% (buffer)
 top grid drop, VDD / VSS                  1.87% / 1.64%                   2.20% / 1.93%
-top setup at SS / hold at FF              +31.6 / +8.6 ps                 +40.5 / +9.6 ps
-flat setup at SS / hold at FF             +24.6 / +8.8 ps                 +18.5 / +6.7 ps
+top setup at SS / hold at FF              +34.7 / +8.5 ps                 +14.2 / +10.9 ps
+flat setup at SS / hold at FF             +22.9 / +8.8 ps                 +7.7 / +6.7 ps
 ========================================  ==============================  ==============================
 
 All power and drop figures rest on the SRAMs' typical views and are estimates. The 40/20/40 split of the partition
-budgets holds at 1 GHz with room: in the grade's flat timing every lane-to-buffer stage has at least 497 ps of
-setup slack at SS and 60 ps of hold at FF.
+budgets holds at 1 GHz with room: in the grade's flat timing (release 1.4) every lane-to-buffer stage has at least
+502 ps of setup slack at SS and 42.7 ps of hold at FF.
 
 The grade's top hangs the registers of each edge's stream ports on a clock branch of their own, balanced to the
 top's mean arrival at SS and FF, so the stream port budgets count from a mean that the port registers share. The
-port registers lie within 14.6 ps of the mean at SS (limit 50 ps). The partitions' views at 1 GHz agree with flat
-timing at the lane-buffer ports within 12.0 ps in setup and 9.2 ps in hold at SS, against the router's extraction
-of the top, and within 9.3 and 5.5 ps against sign-off's.
+port registers lay within 14.6 ps of the mean at SS in release 1.2 (limit 50 ps), and sign-off's clock check passes
+on release 1.4's top. In release 1.4's hand-off the partitions' views
+at 1 GHz agree with flat timing at the lane-buffer ports within 10.2 ps in setup and 10.7 ps in hold at SS, against
+the router's extraction of the top, and within 8.6 and 6.0 ps against sign-off's.
 
-The grade's top also ends its routing stage's first global route with 34 gcell edges over capacity, and the route
-after repair with 27 gcells in the south row channel, which detailed routing clears. The grade's figures in this
-table are release 1.3's, with the spare cells in.
+The grade's top also ends its routing stage's first global route with 48 gcell edges over capacity, and the route
+after repair with 47 gcells, 37 of them in the south row channel, which detailed routing clears. The top figures
+in this table are release 1.4's layouts, with the spare cells in; the partitions' are release 1.3's, on the same
+layouts.
 
 Spare cells (1 GHz grade)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

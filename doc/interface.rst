@@ -289,13 +289,18 @@ after ring reset    Words on ``ring_in`` are taken from the 4th rising edge of `
 ==================  ==========================================================================================
 
 At power-up both resets are asserted together, and ``core_rst_n`` is released no earlier than ``ring_rst_n``.
-Until the ring reset has acted, the ring node's request to the core is undefined, and a core already out of reset
-could take it as an access. A reset of either domain alone, later, needs no such order.
+The ring node's request to the core is undefined until the ring reset has acted, which can be a ring cycle after
+a ring reset of minimum length has ended. The core takes a request only after it has seen the request low since
+its own reset ended, so it never takes that state as an access, and ``CTRL`` is 0x0000 after any power-up that
+keeps these rules. A reset of either domain alone, later, needs no such order.
 
 A core reset abandons every open packet on both streams. The page DMA and the head formatter are reset by the
 same ``core_rst_n``, and after it the first beat for each ``s_axis_tdest`` and each ``m_axis_tdest`` is a header.
 A ring access to a core register while the core is in reset is never acknowledged and is answered after 16 ring
-cycles with status 01, so a read never returns a cleared counter as valid data.
+cycles with status 01, so a read never returns a cleared counter as valid data. Such an access is never
+performed, even when the core leaves reset before the 16 ring cycles have passed, and a write answered with status
+00 has been performed. Releases 1.0 to 1.3 could perform a write that was answered with status 01, and take the
+node's power-up state as an access.
 
 rot_lane ports
 --------------
