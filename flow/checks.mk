@@ -63,11 +63,12 @@ check-spare-scan-fault:
 # The project checks run this one too.
 checks: check-scan-enable
 
-# RELEASE 1.1 REBUILT
+# RELEASE REBUILT
 # The released databases must come out of a rebuild byte for byte: DEF, netlist and SPEF by their digests, and the
-# GDS, which carries its write time, by a layout XOR against a reference build (REFERENCE, a build folder).
-RELEASE_DIGESTS := runs/release-1.1.sha256
-RELEASE_GDS := rot_lane rot_buffer rot_top rot_top_engine_status
+# GDS, which carries its write time, by a layout XOR against a reference build (REFERENCE, a build folder). The
+# digests are release 1.4's; each earlier release's file serves a rebuild of its own commit.
+RELEASE_DIGESTS := runs/release-1.4.sha256
+RELEASE_GDS := rot_lane rot_buffer rot_top rot_top_engine_status rot_lane_$(GRADE) rot_buffer_$(GRADE) rot_top_$(GRADE)
 
 compare-release:
 	sha256sum -c $(RELEASE_DIGESTS)

@@ -667,6 +667,49 @@ file.
      - n/a
      - n/a
      - n/a
+   * - release 1.4 partitions, ``scan_en`` timed in mode shift, whole sign-off runs (``--record``, then again
+       without it after make had written the GDS files anew)
+     - c75b5f6
+     - rot_lane, rot_buffer, rot_lane_1ghz, rot_buffer_1ghz
+     - SIGNOFF PASS each, 29 checks with the record; layouts equal to release 1.1's and 1.3's digests
+     - +67.3, +136.8, +78.1, +134.2
+     - 0
+     - +8.9, +11.6, +0.3, +11.8
+     - n/a
+     - 0
+     - as released
+   * - release 1.0's top with ``scan_en`` timed and the ring clock's bound, whole run
+     - f471b90
+     - rot_top
+     - SIGNOFF PASS; layout equal to release 1.1's digests
+     - +32.5
+     - 0
+     - +8.6
+     - 14 edges (routing stage)
+     - 0
+     - as released
+   * - ECO top with the core request's arming, whole runs
+     - a33bbaf
+     - rot_top_engine_status
+     - first FAIL on frozen (arming flops renamed), then FAIL on levels (partition GDS written anew after their
+       runs), then SIGNOFF PASS (30 checks)
+     - +34.7
+     - 0
+     - +8.5
+     - 46 edges (incremental route)
+     - 0
+     - 457 cells added, 64 removed
+   * - grade top laid out again with the arming, whole runs
+     - a33bbaf
+     - rot_top_1ghz
+     - first FAIL on electrical (``m_axis_tready`` unbuffered), then FAIL on DRC and LVS (stale GDS), one run
+       killed by the machine's memory, then SIGNOFF PASS (29 checks)
+     - +14.2
+     - 0
+     - +10.9
+     - 48 edges, 47 gcells after repair
+     - 0
+     - 12,347 synthesized cells
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for
