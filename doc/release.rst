@@ -1,6 +1,72 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Maoming-ROT is commit b8fa3ca. It mends the core request across resets and times ``scan_en``
+at sign-off, in release 1.1's ECO top and in the 1 GHz grade. The function at the ports changes only where the
+interface's rules were broken. The commits after b8fa3ca change documents and records, and point ``make
+compare-release`` at release 1.4's digests (``runs/release-1.4.sha256``). Releases 1.1 to 1.3 rebuild from their
+own commits (e020d25, 15951ea, 71cdfcb).
+
+What it changes:
+
+- The core registers take a ring request only after they have seen it low since the core's reset ended (patch
+  ``eco/core_request/rtl.patch``, applied after release 1.1's). A write answered with status 01 is never
+  performed, and the ring node's state before its own reset is never taken as an access, so ``CTRL`` is 0x0000
+  after any power-up that keeps the interface's reset rules.
+- The core request bench (``make test-core-request``), and its run on the sources without the mend, which must
+  fail (``make test-core-request-unmended``). Both are part of ``make test``.
+- Mode ``shift`` times ``scan_en`` from its port at every level of both grades, against the 6 ns budget of a
+  partition's ports and the 5 ns of the top's; at the top its path to the ``ring_clk`` registers is bounded by
+  the shift period.
+- Release 1.1's ECO was run again on release 1.0's routed top with both patches, and keeps the names of the
+  patch's own registers. The grade's top was laid out again, and its timing ECO puts back an input port's buffer
+  that repair bypassed. The partitions and release 1.0's top are unchanged, byte for byte.
+- Design review rows J1 and J2.
+
+What has been run
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - whole sign-off runs in the working build, with ``--record``
+     - SIGNOFF PASS for rot_lane (28 checks, +67.3 / +8.9 ps), rot_buffer (28, +136.8 / +11.6 ps), rot_top
+       (29, release 1.0's top, +32.5 / +8.6 ps), rot_top_engine_status (30, +34.7 / +8.5 ps),
+       rot_lane_1ghz (28, +78.1 / +0.3 ps), rot_buffer_1ghz (28, +134.2 / +11.8 ps) and rot_top_1ghz
+       (29, +14.2 / +10.9 ps)
+   * - the project's checks and flat timing on the three tops
+     - pass: scan shift through 4, 2 and 21 chains, the four-state reset check three ways, channels, SLVT,
+       ``scan_en`` loads, and the grade's spare check; flat setup at SS / hold at FF +21.8 / +8.8 ps (release
+       1.0's top), +22.9 / +8.8 ps (the ECO's top), +7.7 / +6.7 ps (the grade)
+   * - ``make test-core-request`` and ``make test-core-request-unmended``
+     - 66 runs pass on the mended sources; the 26 named runs fail without the mend
+   * - ``signoff run --release`` in the working build
+     - SIGNOFF PASS for rot_top_engine_status (31 checks), rot_lane_1ghz (29), rot_buffer_1ghz (29) and
+       rot_top_1ghz (30)
+   * - ``make -j2 handoff THREADS=4`` in the working build (2 minutes 54 seconds)
+     - 54 files for release 1.1's function and 57 for the grade (231 and 233 MB), 25 of each marked as
+       estimates; the grade's views agree with flat timing at the lane-buffer ports within 10.2 ps in setup and
+       10.7 ps in hold at SS against the router's extraction
+   * - not run
+     - a build from a clean checkout of b8fa3ca, and ``--release`` on rot_lane, rot_buffer and release 1.0's top
+
+What is not signed off
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's top ends its routing stage's first global route with 48 gcell edges over capacity and its route
+  after repair with 47 gcells, which detailed routing clears (release 1.3's layout: 34 and 27). It stands in
+  ``signoff/pending`` as ``rot_top_1ghz_global_route_overflow``.
+- The grade's top has less setup margin than release 1.3's: +14.2 ps at sign-off and +7.7 ps in flat timing
+  (+40.5 and +18.5 ps). The lane's hold at FF stays +0.3 ps at the input ``alloc_bank[2]``.
+- Release 1.0's top (``rot_top``), kept as the ECO's base, still has the unmended core registers.
+- No metal-only change that uses a spare has been made.
+
 Release 1.3
 -----------
 

@@ -27,21 +27,21 @@ ended SIGNOFF PASS, and the project's checks and flat timing pass on the ECO's t
 ![the ECO's new cells](doc/images/rot_top_eco_east.png)
 
 The east end of the ECO's middle row with routing hidden: the new cells (green) sit at the merger region's west
-edge beside the buffer, and the merger's own cells are not drawn (release 1.1).
+edge beside the buffer, and the merger's own cells are not drawn (the ECO as laid out in release 1.4).
 
-What release 1.1 changes from 1.0:
+What the ECO's top changes from release 1.0's, as laid out in release 1.4 with the core request's mend:
 
-| | release 1.0 | release 1.1 |
+| | release 1.0 | ECO's top (release 1.4) |
 |---|---|---|
-| function | no `ENGINE_STATUS`; 0x1A answers "no such register" | `ENGINE_STATUS` at 0x1A (`doc/interface.rst`) |
-| top's cells, flat count | 108,979 | 109,362 (445 added, 62 removed) |
-| nets rerouted | n/a | 1,707 (572 with changed pins, the rest moved by the router) |
+| function | no `ENGINE_STATUS`; 0x1A answers "no such register"; a core request high at the core's reset release is taken | `ENGINE_STATUS` at 0x1A, and the core takes only a request seen low since its reset (`doc/interface.rst`) |
+| top's cells, flat count | 108,979 | 109,372 (457 added, 64 removed) |
+| nets rerouted | n/a | 1,718 (588 with changed pins, the rest moved by the router) |
 | released cells moved or resized | n/a | 0 and 0 |
-| top setup at SS / hold at FF | +32.5 ps / +8.6 ps | +31.6 ps / +8.6 ps |
-| flat setup at SS / hold at FF | +21.8 ps / +8.8 ps | +24.6 ps / +8.8 ps |
+| top setup at SS / hold at FF | +32.5 ps / +8.6 ps | +34.7 / +8.5 ps |
+| flat setup at SS / hold at FF | +21.8 ps / +8.8 ps | +22.9 ps / +8.8 ps |
 | top grid drop, VDD / VSS | 1.87% / 1.64% | 1.87% / 1.64% |
 | DRC / LVS at sign-off | pass / pass | pass / pass |
-| scan chain 19 | 3,171 flops | 3,205 flops |
+| scan chain 19 | 3,171 flops | 3,208 flops |
 
 What is not signed off: the top's global route still ends with gcell edges over their adjusted capacity before
 detailed routing, which clears them (14 in release 1.0's routing stage, 58 in the ECO's incremental route); timing, power and drop through the SRAMs rest on typical-only views and are
@@ -66,71 +66,87 @@ gives its budgets, and the release notes (`doc/release.rst`) what it adds to 1.1
 islands of spare cells on a planned grid (20 in a lane, 11 in the buffer, 26 at the top), fixed and tied within
 each island, so that a later fix can be made in the metal and via layers alone; a list of the spares of each
 level is handed off with the grade's views. The function, RTL, clocks, budgets and outlines are release 1.2's, and
-release 1.1 stays as released. The grade's layouts in main are release 1.3's; release 1.2's rebuild from their own
-commit, 15951ea, against `runs/release-1.2.sha256`. The top's global route overflow stays open after a fourth
-attempt (best 7 edges, not adopted). The release notes (`doc/release.rst`), the specification's section Spare
-cells, the integration notes' section Spare cells and `runs/2026-12-22-release-1.3.rst` give the details.
+release 1.1 stays as released. Releases 1.2 and 1.3 rebuild from their own commits, 15951ea and 71cdfcb, against
+`runs/release-1.2.sha256` and `runs/release-1.3.sha256`. The top's global route overflow stays open after a
+fourth attempt (best 7 edges, not adopted). The release notes (`doc/release.rst`), the specification's section
+Spare cells, the integration notes' section Spare cells and `runs/2026-12-22-release-1.3.rst` give the details.
+
+**Release 1.4, commit b8fa3ca: the core request across resets, and `scan_en` timed at sign-off.** The core
+registers now take a ring request only after they have seen it low since their own reset ended, so a write that
+the ring answers with status 01 is never performed and the ring node's state before its own reset is never taken
+as an access (interface, section Resets). The mend is a patch applied after release 1.1's
+(`eco/core_request/`), so `rtl/` still builds release 1.0; the core request bench (`tb/core_request/`) fails
+without it and passes with it. Mode `shift` no longer holds `scan_en` by case analysis, so sign-off times it from
+its port at every level. Release 1.1's ECO was run again on release 1.0's routed top with both patches, and the
+grade's top was laid out again from its synthesis; the partitions and release 1.0's top are unchanged, byte for
+byte. Every configuration ended SIGNOFF PASS in its whole run, the ECO's top and the grade's three levels also
+with `--release`, with flat timing and the project's checks on all three tops, and `make handoff` delivered both
+grades' views (`runs/2026-12-23-release-1.4.rst`). The grade's top's global route overflow is open, with more edges
+than release 1.3's layout (48 against 34).
 
 ![the 1 GHz grade's routed top](doc/images/rot_top_1ghz_final.png)
 
-The 1 GHz grade's routed top: the same outline, partitions and pins as release 1.1 (layout of release 1.3).
+The 1 GHz grade's routed top: the same outline, partitions and pins as release 1.1 (layout of release 1.4).
 
 ![the spare islands of the grade's top](doc/images/rot_top_1ghz_spares.png)
 
 The top's 26 spare islands (green) with routing and other cells hidden; the south row channel between x = 60 and
-160 um is kept free of islands (release 1.3). The lane's islands are in `doc/images/rot_lane_1ghz_spares.png`.
+160 um is kept free of islands (layout of release 1.4). The lane's islands are in `doc/images/rot_lane_1ghz_spares.png`.
 
 ## Targets and results, 1 GHz grade
 
-All figures are from the grade's whole sign-off runs on release 1.3's layouts in the working build, made by the
-layout scripts of 71cdfcb, with flat timing and the project's checks on the same layouts
-(`runs/2026-12-22-release-1.3.rst`).
+All figures are from the grade's whole sign-off runs on release 1.4's layouts in the working build, with flat
+timing and the project's checks on the same layouts (`runs/2026-12-23-release-1.4.rst`). The partitions' layouts
+are release 1.3's, byte for byte.
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs with the spares in |
-| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +78.1 ps, buffer +134.2 ps, top +40.5 ps; flat +18.5 ps (estimate) |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +0.3 ps, buffer +11.8 ps, top +9.6 ps; flat +6.7 ps |
-| partition clock arrivals (design review R4) | within 20 ps | within 6.8 ps at SS and 11.1 ps at FF in flat timing |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, top PASS in whole runs with the spares in, and with `--release` |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.000 ns (1 GHz) | setup slack lane +78.1 ps, buffer +134.2 ps, top +14.2 ps; flat +7.7 ps (estimate) |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +0.3 ps, buffer +11.8 ps, top +10.9 ps; flat +6.7 ps |
+| `scan_en` in mode shift, 10 ns | timed from its port: 6 ns budget at a partition, 5 ns at the top | setup slack at SS lane +3,389.7 ps, buffer +3,414.6 ps, top +3,768.3 ps; hold within each mode's passing hold |
+| partition clock arrivals (design review R4) | within 20 ps | within 16.3 ps at SS and 10.8 ps at FF in flat timing |
 | engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`), 8.2 us a tile |
 | bank read latency, bench and flat timing at 1 GHz | at most 8 cycles, equal | 6 cycles for all 32 lane/bank pairs in the bench, 6 cycles at every lane's farthest bank in flat timing |
 | die area at each level | the released outline | lane 6,736 um2, buffer 13,465 um2, top 55,109 um2, the released dies |
 | utilization of each partition, spares counted | at most 58% (release 1.1: 56%) | lane 56.1%, buffer 56.1% placed with allowances; 56.9% and 55.3% at sign-off |
-| spare islands | about 2% of synthesized cells, every logic cell within 30 um (50 um in the top's south band) | lane 20 islands, 305 cells, 40.1 um2, worst 17.4 um; buffer 11, 168, 22.1 um2, 26.2 um; top 26, 397, 52.3 um2, 27.8 um and 49.5 um in the band |
+| spare islands | about 2% of synthesized cells, every logic cell within 30 um (50 um in the top's south band) | lane 20 islands, 305 cells, 40.1 um2, worst 17.4 um; buffer 11, 168, 22.1 um2, 26.2 um; top 26, 397, 52.3 um2, 27.8 um and 49.1 um in the band |
 | plain channels between partitions | at most 8 um | 7.992 um and 5.40 um |
-| SLVT share | at most 25% of cells at every level | lane 0.21%, buffer 0.02%, top 4.01%, whole design 1.20% |
+| SLVT share | at most 25% of cells at every level | lane 0.21%, buffer 0.02%, top 3.79%, whole design 1.23% |
 | static IR drop inside each partition | 0.5% a rail | lane 0.28% (VDD) and 0.27% (VSS), buffer 0.43% and 0.41% (estimate) |
 | static IR drop, top grid, fed at the bumps | 2.5% a rail | 2.20% (VDD) and 1.93% (VSS), worst at the buffer (estimate) |
-| power in the workload at 1 GHz | none | lane 13.04 mW, buffer 61.58 mW, top run 117.7 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
+| power in the workload at 1 GHz | none | lane 13.04 mW, buffer 61.58 mW, top run 117.9 mW (estimates; banks at 4.71 mW, context SRAMs at 3.53 mW) |
 | partition view margin | router's setup at SS at least +20 ps when the views are written | lane +71.3 ps, buffer +104.5 ps |
-| top's global route before detailed routing | no edge over capacity | not met: 34 edges over at the routing stage's first global route, 27 gcells after repair in the south row channel; detailed routing clears them. The fourth attempt's best structure gives 7 (`make trial-south-channel`) but leaves slew misses; a row of `signoff/pending` |
+| top's global route before detailed routing | no edge over capacity | not met: 48 edges over at the routing stage's first global route, 47 gcells after repair, 37 of them in the south row channel; detailed routing clears them (release 1.3's layout: 34 and 27). The fourth attempt's best structure gave 7 on release 1.2's base (`make trial-south-channel`) but leaves slew misses; a row of `signoff/pending` |
 
-## Targets and results, release 1.1
+## Targets and results, release 1.1's function at 850 MHz
 
-All figures are from the release 1.1 build at e020d25 unless the row says otherwise. Top-level figures are the
-ECO's top, which is what the hand-off delivers; release 1.0's top rebuilt from the same checkout has release
-1.0's figures.
+The partitions' figures are from their whole sign-off runs in release 1.4's working build, on layouts equal to
+release 1.1's; the top-level figures are the ECO's top as laid out in release 1.4, which is what the hand-off
+delivers (`runs/2026-12-23-release-1.4.rst`). Rows that name another build say so. Release 1.0's top, rebuilt
+beside them, has release 1.0's figures.
 
 | target | limit | measured |
 |---|---|---|
-| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, release 1.0's top PASS, the ECO's top PASS, in the whole runs; the ECO's top also with `--release` (the partitions' `--release` runs are release 1.0's) |
-| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | setup slack lane +67.3 ps, buffer +136.8 ps, top +31.6 ps; flat across both levels +24.6 ps (estimate) |
-| hold at FF, 8 ps uncertainty | no negative slack | lane +8.9 ps, buffer +11.6 ps, top +8.6 ps; flat +8.8 ps |
-| partition port hold budget (design review R4) | partition clock arrivals within 20 ps | within 10.7 ps at SS and 12.6 ps at FF in flat timing (7.3 and 12.5 ps in release 1.0) |
+| sign-off, each level | SIGNOFF PASS | lane PASS, buffer PASS, release 1.0's top PASS, the ECO's top PASS, in the whole runs; the ECO's top also with `--release` |
+| core clock at SS (0.63 V, 100 C), 5% OCV, 35 ps uncertainty | 1.176 ns (850 MHz) | setup slack lane +67.3 ps, buffer +136.8 ps, top +34.7 ps; flat across both levels +22.9 ps (estimate) |
+| hold at FF, 8 ps uncertainty | no negative slack | lane +8.9 ps, buffer +11.6 ps, top +8.5 ps; flat +8.8 ps |
+| `scan_en` in mode shift, 10 ns | timed from its port: 6 ns budget at a partition, 5 ns at the top | setup slack at SS lane +3,614.3 ps, buffer +3,604.8 ps, top +4,050.8 ps; hold within each mode's passing hold |
+| partition port hold budget (design review R4) | partition clock arrivals within 20 ps | within 10.0 ps at SS and 13.0 ps at FF in flat timing (7.3 and 12.5 ps in release 1.0) |
 | engine throughput (128 x 128 tile) | at most 8,300 cycles a tile | 8,202 cycles (bench `workload`) |
 | bank read latency in the bench, request register to data register | at most 8 cycles, equal for every bank and lane | 6 cycles for all 32 lane/bank pairs (latency bench, part of `make test`) |
 | bank read latency in flat timing, farthest bank | at most 8 cycles | 6 cycles for every lane (estimate) |
-| cells as placed | about 111,000 | 109,362, counted flat with every lane instance (lane 16,908, buffer 10,329, top 31,401) |
+| cells as placed | about 111,000 | 109,372, counted flat with every lane instance (lane 16,908, buffer 10,329, top 31,411) |
 | SRAMs | 16 | 8 context SRAMs (two a lane), 8 tile banks in the buffer |
-| utilization of each partition | 56% | lane 56.4%, buffer 55.7% as routed |
+| utilization of each partition | 56% | lane 56.4%, buffer 55.7% as routed (release 1.1 build) |
 | plain channels between partitions | at most 8 um | 7.992 um between the lanes, 5.40 um above and below the buffer |
-| SLVT share | at most 25% of cells at every level | lane 0.53%, buffer 0.15%, top 2.81%, whole design 1.15% |
+| SLVT share | at most 25% of cells at every level | lane 0.53%, buffer 0.15%, top 2.79%, whole design 1.14% |
 | routing layers | lane M5, buffer M6, top M7 | held by the routing check at sign-off |
 | static IR drop inside each partition | 0.5% a rail | lane 0.24% (VDD) and 0.23% (VSS), buffer 0.37% and 0.35% (estimate) |
 | static IR drop, top grid, fed at the bumps | 2.5% a rail | 1.87% (VDD) and 1.64% (VSS), worst at the buffer (estimate) |
 | die area at each level | outline at RTL freeze | lane 6,736 um2 (162.00 x 41.58 um), buffer 13,465 um2 (187.49 x 71.82 um), top 55,109 um2 (331.99 x 166.00 um) |
 | ECO: released cells moved or resized, ports, pins, outline, clock tree | none changed | none (the `frozen` check against release 1.0's routed top) |
-| ECO: equivalence with the patched RTL's synthesis | every register and output | 6,507 registers, 106 outputs and 961 macro inputs proved equal |
+| ECO: equivalence with the patched RTL's synthesis | every register and output | 6,510 registers, 106 outputs and 961 macro inputs proved equal |
 
 Figures that rest on the SRAMs' typical-only views (timing of paths through them, power, IR drop) are estimates.
 The records of the runs are in `runs/`, with the table of all runs in `runs/README.rst`.
@@ -174,22 +190,31 @@ Closed:
   unused spare flops, the spare lists in the grade's hand-off, design review rows H1 to H5, and every grade level
   signed off with the spares in (`runs/2026-12-22-release-1.3.rst`).
 
+- Release 1.4: the core request's arming with its bench and the bench's failing run on the unmended sources,
+  `scan_en` timed in mode shift at every level, the ECO top and the grade's top laid out again, every
+  configuration signed off whole, and design review rows J1 and J2 (`runs/2026-12-23-release-1.4.rst`).
+
 Open:
-- The 1 GHz top's global route ends its routing stage with 34 gcell edges over capacity at the first global route
-  (22 on M3, at the regions' corners and the channels' ends beside the M7 strap columns) and 27 gcells after the
-  repair in the south row channel; a row of `signoff/pending`. Release 1.2's records had placed its 30 first-route
-  edges by the map after repair. The fourth attempt's best structure (the crossing streams and the ring bus over
+- The 1 GHz top's global route ends its routing stage with 48 gcell edges over capacity at the first global route
+  and 47 gcells after the repair, 37 of them in the south row channel; a row of `signoff/pending`. Release 1.3's
+  layout had 34 and 27: the new layout's changes were small, and the count moved with them. The fourth attempt's
+  best structure (the crossing streams and the ring bus over
   the lanes, far stages at the regions' south ends, the unit gates in their regions) gives 7 edges, but its
   unrepeated wires over the lanes miss the slew limit at 117 drivers, so it is a trial (`make
   trial-south-channel`), not the release. Detailed routing clears the overflow and sign-off's routing and DRC
   checks pass.
 - The grade lane's hold at FF is +0.3 ps, on the input `alloc_bank[2]` against its port budget (release 1.2:
-  +10.3 ps); the lane's ports have 43.6 ps or more in flat timing. The top's south band has a spare reach of
-  49.5 um against its 50 um.
+  +10.3 ps); the lane's ports have 42.7 ps or more in flat timing. The top's south band has a spare reach of
+  49.1 um against its 50 um. The grade's top has +14.2 ps of setup at sign-off and +7.7 ps in flat timing
+  (release 1.3: +40.5 and +18.5 ps), after its timing ECO put back the buffer of `m_axis_tready`.
+- Release 1.0's top (`rot_top`), kept as the ECO's base, still has the unmended core registers, and its waiver
+  reason says so. The core request bench runs on the RTL alone, and its power-up run from an unknown node passes
+  without the mend as well.
+- No metal-only change that uses a spare has been made; the grade's top was laid out again for release 1.4.
 - The sign-off bench checks each `ENGINE_STATUS` read against a window of cycles, since it may not reach inside
   the design; only the probe of `make test-assertions-eco` checks the exact cycle. The open flag's term in the
   status cannot be told apart at the ports in this design, and no run takes a lane past 32 packets in flight
-  (the bound is 38). The ECO moved the wires of 1,135 nets beside the 572 whose pins changed.
+  (the bound is 38). The ECO moved the wires of 1,130 nets beside the 588 whose pins changed.
 - The top's global route ends with 14 gcell edges over their adjusted capacity (all with free tracks) before
   detailed routing, which clears them. The south row channel at lane 2's buffer port, 5.40 um high, holds 400 to
   500 cells each 20 um, mostly the router's repeaters on the ring bus and the two streams that cross the die
@@ -205,7 +230,9 @@ Open:
 The RTL (`rtl/`) and the memory models (`macros/`) are frozen at commit 1c92c13, which release 1.0 built. The
 partitions' design files (`designs/`) changed after it in their bench file lists alone. Release 1.1's change to
 the top is a patch (`eco/engine_status/rtl.patch`) that make applies to a copy, so `rtl/` stays release 1.0's.
-The layouts and sign-off runs after it were made from these sources unchanged. A change to them reopens
+Release 1.4's mend of the core registers is a second patch (`eco/core_request/rtl.patch`), applied after it to
+the same copy, which the ECO top and the grade's top synthesize. The layouts and sign-off runs were made from
+these sources unchanged. A change to them reopens
 synthesis, equivalence and sign-off of every level, and goes through the design review table first.
 
 ## Using the repository
@@ -219,14 +246,15 @@ coverage at the top and on release 1.1's ECO configuration with the patched RTL 
 checks of the 1 GHz grade's three configurations, both top-level benches with the design's assertions enabled
 (the patched one with its exact probe), the bank latency bench, the lane's flow through placement with its
 constraint, macro and supply checks and the floorplan check, equivalence of that placed netlist with the RTL,
-early sign-off of every level of both grades, and the mutants of the top and the buffer. The grade's partitions
+early sign-off of every level of both grades, the mutants of the top and the buffer, and the core request bench on
+the patched sources and on a copy without the mend, where its named runs must fail. The grade's partitions
 are placed for their early runs, and the grade's top reads their views. The steps write only their own files, so
 CI runs them side by side with `make -j4 test THREADS=4`. A clean clone of 3db208d passed in 12 minutes (700 s)
 with an empty home folder beside a release build, and one of 45b8c4b in 24 minutes (1,453 s) beside a release
 build and a whole sign-off run. The top's mutants run for nearly all of that time.
 
 `make signoff` rebuilds every level from the sources to GDS, runs the sign-off command whole on each, applies
-release 1.1's ECO to the released top (`make eco-engine_status`) and runs its sign-off, and then the project's own
+release 1.1's ECO with release 1.4's mend to release 1.0's routed top (`make eco-engine_status`) and runs its sign-off, and then the project's own
 checks and flat timing on both tops (`make checks`, `make eco-checks`, `make flat-timing`, `make eco-flat-timing`).
 From a clean checkout, `make -j2 signoff THREADS=4` took 69 minutes at e020d25. Other targets: `make synth-<level>`, `make place-<level>`,
 `make groute-<level>`, `make layout` (every level through global route), `make abstracts`,
@@ -245,7 +273,7 @@ time from `$FLOW_HOME`.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/` | top-level testbench and the bank latency bench |
-| `eco/` | release 1.1's RTL and bench patches and the patched design file |
+| `eco/` | release 1.1's RTL and bench patches and the patched design file, and release 1.4's RTL patch |
 | `model/` | reference model and its tests |
 | `tests/cases/` | test vectors written by `model/gen_cases.py` |
 | `macros/` | generator and views of the context SRAM, model of the tile bank |
