@@ -169,7 +169,8 @@ This check is the written ground for the scan enable exception in the flow's con
 the partitions in the 1 GHz grade. Paths from ``scan_en``
 get four core periods for setup with the hold check at the launch edge, and at the top four core periods to
 the ``ring_clk`` registers. The tester holds ``scan_en`` at 0 in the functional mode and changes it only while the
-clocks run at the 10 ns shift period, where the shift mode times it without an exception. That holds only if no
+clocks run at the 10 ns shift period, where the shift mode times it, at the top to the ``ring_clk`` registers'
+scan enables under a bound of one shift period. That holds only if no
 functional logic reads ``scan_en``. A scan flop's ``SE`` only chooses its scan input and a clock gate's test enable
 only holds its clock open, so with ``scan_en`` at 0 neither can change a functional path. The exception must be
 reviewed whenever this check fails.

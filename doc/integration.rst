@@ -258,7 +258,7 @@ and every clock gate's test enable, at the top through a buffer tree of its own.
 ``shift`` alone, from the top's pin with the 5 ns of the scan ports' budget, and from a partition's pin with the
 partition's 6 ns. Its worst setup slack at SS there is +3,614.3 ps in the lane and +3,604.8 ps in the buffer
 (+3,389.7 and +3,414.6 ps in the 1 GHz grade), and every other shift path and every hold check of the mode pass.
-To the ``ring_clk`` registers of chain 20 its bound is the shift period. The tester must therefore change it only
+To the scan enables of the ``ring_clk`` registers of chain 20 its bound is the shift period. The tester must therefore change it only
 while both clocks run at the 10 ns shift period, and let a whole shift period pass before the next active edge.
 
 Our scan shift simulation shifts a pattern through every chain of one clock with the other clock stopped. It

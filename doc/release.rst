@@ -4,11 +4,11 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of Maoming-ROT is commit b8fa3ca. It mends the core request across resets and times ``scan_en``
+Release 1.4 of Maoming-ROT is commit 8e63eab. It mends the core request across resets and times ``scan_en``
 at sign-off, in release 1.1's ECO top and in the 1 GHz grade. The function at the ports changes only where the
-interface's rules were broken. The commits after b8fa3ca change documents and records, and point ``make
-compare-release`` at release 1.4's digests (``runs/release-1.4.sha256``). Releases 1.1 to 1.3 rebuild from their
-own commits (e020d25, 15951ea, 71cdfcb).
+interface's rules were broken. The commits after 8e63eab change documents and records only, and ``make
+compare-release`` checks release 1.4's digests (``runs/release-1.4.sha256``). Releases 1.1 to 1.3 rebuild from
+their own commits (e020d25, 15951ea, 71cdfcb).
 
 What it changes:
 
@@ -35,11 +35,12 @@ What has been run
 
    * - run
      - result
-   * - whole sign-off runs in the working build, with ``--record``
-     - SIGNOFF PASS for rot_lane (28 checks, +67.3 / +8.9 ps), rot_buffer (28, +136.8 / +11.6 ps), rot_top
-       (29, release 1.0's top, +32.5 / +8.6 ps), rot_top_engine_status (30, +34.7 / +8.5 ps),
-       rot_lane_1ghz (28, +78.1 / +0.3 ps), rot_buffer_1ghz (28, +134.2 / +11.8 ps) and rot_top_1ghz
-       (29, +14.2 / +10.9 ps)
+   * - whole sign-off runs in the working build, first with ``--record`` and then again with the record check
+       (partitions at c75b5f6's files, tops at 8e63eab)
+     - SIGNOFF PASS for rot_lane (29 checks, +67.3 / +8.9 ps), rot_buffer (29, +136.8 / +11.6 ps), rot_top
+       (30, release 1.0's top, +32.5 / +8.6 ps), rot_top_engine_status (31, +34.7 / +8.5 ps),
+       rot_lane_1ghz (29, +78.1 / +0.3 ps), rot_buffer_1ghz (29, +134.2 / +11.8 ps) and rot_top_1ghz
+       (30, +14.2 / +10.9 ps)
    * - the project's checks and flat timing on the three tops
      - pass: scan shift through 4, 2 and 21 chains, the four-state reset check three ways, channels, SLVT,
        ``scan_en`` loads, and the grade's spare check; flat setup at SS / hold at FF +21.8 / +8.8 ps (release
@@ -47,14 +48,19 @@ What has been run
    * - ``make test-core-request`` and ``make test-core-request-unmended``
      - 66 runs pass on the mended sources; the 26 named runs fail without the mend
    * - ``signoff run --release`` in the working build
-     - SIGNOFF PASS for rot_top_engine_status (31 checks), rot_lane_1ghz (29), rot_buffer_1ghz (29) and
-       rot_top_1ghz (30)
-   * - ``make -j2 handoff THREADS=4`` in the working build (2 minutes 54 seconds)
+     - at b8fa3ca SIGNOFF PASS for rot_top_engine_status (31 checks), rot_lane_1ghz (29), rot_buffer_1ghz (29) and
+       rot_top_1ghz (30); at 8e63eab, whose top constraints bound ``scan_en`` to the ring clock's scan enable
+       pins, SIGNOFF PASS for rot_top_1ghz (30 checks) and rot_top_engine_status (31)
+   * - ``make -j2 handoff THREADS=4`` in the working build at b8fa3ca (2 minutes 54 seconds)
      - 54 files for release 1.1's function and 57 for the grade (231 and 233 MB), 25 of each marked as
        estimates; the grade's views agree with flat timing at the lane-buffer ports within 10.2 ps in setup and
-       10.7 ps in hold at SS against the router's extraction
+       10.7 ps in hold at SS against the router's extraction. The tops' SDC in it bound ``scan_en`` to the ring
+       clock, the form before 8e63eab.
+   * - CI (``.ci/run``, empty home folder, clean clone of 8e63eab)
+     - pass in 750 s
    * - not run
-     - a build from a clean checkout of b8fa3ca, and ``--release`` on rot_lane, rot_buffer and release 1.0's top
+     - a build from a clean checkout of 8e63eab, its hand-off, and ``--release`` on rot_lane, rot_buffer and
+       release 1.0's top
 
 What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~

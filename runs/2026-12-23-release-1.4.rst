@@ -80,6 +80,11 @@ At the top the first flat timing of the grade with ``scan_en`` free failed by 5.
 is given against ``core_clk``, and to the ``ring_clk`` registers of chain 20 it fell under the core-to-ring
 crossing bound of one core period. The top's mode shift now bounds the port to the ``ring_clk`` registers by the
 shift period, and keeps the crossing's hold waiver (``constraints/rot_top/shift.sdc``). Flat timing then passed.
+That bound first named the ring clock as its end. CI's early run of release 1.0's top on its synthesized netlist,
+which has no scan flops yet, then failed the exceptions check, since the bound matched no path there. It now
+names the scan enable pins of the ``ring_clk`` registers, found by query, and is left out where there are none
+(8e63eab). The early runs of both tops then pass, and the tops' whole runs and flat timing were made again with
+it.
 
 Layouts
 -------
@@ -152,13 +157,13 @@ whose files each run read:
 ==========================  ========  ==============================  ========================================
 configuration               commit    verdict                         setup SS / hold FF
 ==========================  ========  ==============================  ========================================
-rot_lane                    c75b5f6   SIGNOFF PASS                    +67.3 / +8.9 ps
-rot_buffer                  c75b5f6   SIGNOFF PASS                    +136.8 / +11.6 ps
-rot_top (release 1.0's)     f471b90   SIGNOFF PASS                    +32.5 / +8.6 ps
-rot_top_engine_status       a33bbaf   SIGNOFF PASS (30 checks)        +34.7 / +8.5 ps
-rot_lane_1ghz               c75b5f6   SIGNOFF PASS                    +78.1 / +0.3 ps
-rot_buffer_1ghz             c75b5f6   SIGNOFF PASS                    +134.2 / +11.8 ps
-rot_top_1ghz                a33bbaf   SIGNOFF PASS (29 checks)        +14.2 / +10.9 ps
+rot_lane                    c75b5f6   SIGNOFF PASS (29 checks)        +67.3 / +8.9 ps
+rot_buffer                  c75b5f6   SIGNOFF PASS (29 checks)        +136.8 / +11.6 ps
+rot_top (release 1.0's)     8e63eab   SIGNOFF PASS (30 checks)        +32.5 / +8.6 ps
+rot_top_engine_status       8e63eab   SIGNOFF PASS (31 checks)        +34.7 / +8.5 ps
+rot_lane_1ghz               c75b5f6   SIGNOFF PASS (29 checks)        +78.1 / +0.3 ps
+rot_buffer_1ghz             c75b5f6   SIGNOFF PASS (29 checks)        +134.2 / +11.8 ps
+rot_top_1ghz                8e63eab   SIGNOFF PASS (30 checks)        +14.2 / +10.9 ps
 ==========================  ========  ==============================  ========================================
 
 Before the records were renewed the partitions' runs failed only the record check, on the timed endpoints and
@@ -168,7 +173,9 @@ the recorded digests, but the GDS files carry a new write time. The ECO top's ne
 check (no partition run had judged those GDS files), and took the partitions' power and drop as zero. The four
 partitions were therefore run again whole without ``--record``: SIGNOFF PASS, 29 checks each, the record check
 included. One run of the grade's top beside them was killed by the machine when its memory ran out. The tops'
-runs in the table came after, one at a time.
+runs came after, one at a time, first with ``--record`` (the ECO top 30 checks, the grade's top 29, both PASS)
+and then, after the ring clock bound's change, again without it, which the table gives: the record check
+included, with the same figures.
 
 The project's checks and flat timing passed on all three tops: ``make checks xcheck-netlist flat-timing``
 (release 1.0's top), ``make eco-checks eco-flat-timing`` and ``make checks-1ghz flat-timing-1ghz``: scan shift
@@ -178,12 +185,18 @@ grade the spare check on every routed DEF (20, 11 and 26 islands, worst reach 17
 Release runs and hand-off
 -------------------------
 
-In the working build, after the whole runs: ``signoff run --release`` ended SIGNOFF PASS for rot_top_engine_status
-(31 checks), rot_top_1ghz (30), rot_lane_1ghz (29) and rot_buffer_1ghz (29). ``make -j2 handoff THREADS=4``
-(2 minutes 54 seconds, no sign-off run again) wrote 54 files into ``build/handoff/`` and 57 into
+In the working build at b8fa3ca, after the whole runs: ``signoff run --release`` ended SIGNOFF PASS for
+rot_top_engine_status (31 checks), rot_top_1ghz (30), rot_lane_1ghz (29) and rot_buffer_1ghz (29). ``make -j2
+handoff THREADS=4`` (2 minutes 54 seconds, no sign-off run again) wrote 54 files into ``build/handoff/`` and 57 into
 ``build/handoff_1ghz/`` (231 and 233 MB), 25 of each marked as estimates. At the lane-buffer ports the grade's
 views agree with flat timing within 10.2 ps in setup and 10.7 ps in hold at SS against the router's extraction of
 the top, and within 8.6 and 6.0 ps against sign-off's; for the ECO's top, 10.7 / 11.3 ps and 8.9 / 7.2 ps.
+
+At 8e63eab, after the tops' whole runs again: ``signoff run --release`` on rot_top_1ghz and
+rot_top_engine_status: SIGNOFF PASS for rot_top_1ghz (30 checks) and rot_top_engine_status (31). The partitions' constraints did not change between the two commits. The
+hand-off was not built again: its timing views and SDC of the tops come from the runs at b8fa3ca, whose mode shift
+bounds scan_en to the ring clock rather than to its scan enable pins (the same paths on a routed netlist), and a
+new hand-off would have rebuilt every level, since each synthesis depends on every constraint file.
 
 What was not run
 ----------------

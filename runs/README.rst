@@ -710,6 +710,27 @@ file.
      - 48 edges, 47 gcells after repair
      - 0
      - 12,347 synthesized cells
+   * - the three tops again, the ring clock's ``scan_en`` bound on its scan enable pins; whole runs, then
+       ``--release`` on the ECO top and the grade's top
+     - 8e63eab
+     - rot_top, rot_top_engine_status, rot_top_1ghz
+     - SIGNOFF PASS (30), SIGNOFF PASS (31), SIGNOFF PASS (30), record included; ``--release`` SIGNOFF PASS (30) and (31)
+     - +32.5, +34.7, +14.2
+     - 0
+     - +8.6, +8.5, +10.9
+     - as above
+     - 0
+     - as above
+   * - ``make test`` through the CI script on a clean clone with an empty home folder
+     - b8fa3ca and 8e63eab
+     - every level of both grades, function, early, mutants and the core request bench
+     - b8fa3ca failed the early run of release 1.0's top (exceptions); 8e63eab passed in 750 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 For the top's sign-off runs 1 to 3 the overflow column gives the count after detailed routing. Run 3's global
 route ended with 28 gcell edges over their adjusted capacity, all with free tracks; runs 1 and 2 were not read for

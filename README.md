@@ -71,7 +71,7 @@ release 1.1 stays as released. Releases 1.2 and 1.3 rebuild from their own commi
 fourth attempt (best 7 edges, not adopted). The release notes (`doc/release.rst`), the specification's section
 Spare cells, the integration notes' section Spare cells and `runs/2026-12-22-release-1.3.rst` give the details.
 
-**Release 1.4, commit b8fa3ca: the core request across resets, and `scan_en` timed at sign-off.** The core
+**Release 1.4, commit 8e63eab: the core request across resets, and `scan_en` timed at sign-off.** The core
 registers now take a ring request only after they have seen it low since their own reset ended, so a write that
 the ring answers with status 01 is never performed and the ring node's state before its own reset is never taken
 as an access (interface, section Resets). The mend is a patch applied after release 1.1's
