@@ -177,6 +177,35 @@ runs came after, one at a time, first with ``--record`` (the ECO top 30 checks, 
 and then, after the ring clock bound's change, again without it, which the table gives: the record check
 included, with the same figures.
 
+Lines of the tops' last whole runs at 8e63eab (``build/signoff_rot_top_1ghz`` and
+``build/signoff_rot_top_engine_status``):
+
+::
+
+    rot_top_1ghz
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS rot_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    rot_top_engine_status
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS rot_top_engine_status: 31 passed; not applicable: antenna, rebuilt, faults
+
+The grade top's worst ``scan_en`` path in mode shift at SS (``timing/shift/SS/setup.rpt``)::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_lane2 (rising edge-triggered flip-flop clocked by core_clk)
+                                  5.0000    5.4689 ^ input external delay
+                                            6.0378   data arrival time
+                                            9.8061   data required time
+                                            3.7683   slack (MET)
+
 The project's checks and flat timing passed on all three tops: ``make checks xcheck-netlist flat-timing``
 (release 1.0's top), ``make eco-checks eco-flat-timing`` and ``make checks-1ghz flat-timing-1ghz``: scan shift
 through 4, 2 and 21 chains, the four-state reset check three ways, channels, SLVT, ``scan_en`` loads, and on the
@@ -205,6 +234,12 @@ What was not run
   committed files by the steps above.
 - ``signoff run --release`` on the partitions of release 1.1's function and on release 1.0's top.
 - The core request bench on netlists. It reaches inside the design, and a netlist's names differ.
+- The port buffer of the grade's top is put back by its timing ECO, after repair on the global routes has taken
+  it out. Keeping the port nets from repair from the placement stage on would stop it at its cause, but that
+  changes the grade's layout from placement and was not run.
+- The scan enable bound to the ring clock is written alike in both tops' ``shift.sdc``; a file of its own
+  sourced by both would hold it once. Either change alters a signed-off file, and neither was made after the
+  last runs.
 - A metal-only change using the grade's spares. The grade's top was laid out again instead: the arming's three
   flops and their gates would have needed two islands, with the capture logic's cones rewired in place, while a
   new run of the scripted flow keeps every step repeatable from the sources.

@@ -722,9 +722,9 @@ file.
      - 0
      - as above
    * - ``make test`` through the CI script on a clean clone with an empty home folder
-     - b8fa3ca and 8e63eab
+     - b8fa3ca, 8e63eab and d600869
      - every level of both grades, function, early, mutants and the core request bench
-     - b8fa3ca failed the early run of release 1.0's top (exceptions); 8e63eab passed in 750 s
+     - b8fa3ca failed the early run of release 1.0's top (exceptions); 8e63eab passed in 750 s, d600869 in 517 s
      - n/a
      - n/a
      - n/a

@@ -95,8 +95,9 @@ The top's 26 spare islands (green) with routing and other cells hidden; the sout
 
 ## Targets and results, 1 GHz grade
 
-All figures are from the grade's whole sign-off runs on release 1.4's layouts in the working build, with flat
-timing and the project's checks on the same layouts (`runs/2026-12-23-release-1.4.rst`). The partitions' layouts
+All figures are from the grade's whole sign-off runs on release 1.4's layouts in the working build (the top at
+8e63eab, the partitions on c75b5f6's files), with flat timing and the project's checks on the same layouts
+(`runs/2026-12-23-release-1.4.rst`). The partitions' layouts
 are release 1.3's, byte for byte.
 
 | target | limit | measured |
@@ -121,10 +122,10 @@ are release 1.3's, byte for byte.
 
 ## Targets and results, release 1.1's function at 850 MHz
 
-The partitions' figures are from their whole sign-off runs in release 1.4's working build, on layouts equal to
-release 1.1's; the top-level figures are the ECO's top as laid out in release 1.4, which is what the hand-off
-delivers (`runs/2026-12-23-release-1.4.rst`). Rows that name another build say so. Release 1.0's top, rebuilt
-beside them, has release 1.0's figures.
+The partitions' figures are from their whole sign-off runs in release 1.4's working build (c75b5f6's files), on
+layouts equal to release 1.1's; the top-level figures are the ECO's top as laid out and signed off at 8e63eab,
+which is what the hand-off delivers (`runs/2026-12-23-release-1.4.rst`). Rows that name another build say so.
+Release 1.0's top, rebuilt beside them, has release 1.0's figures.
 
 | target | limit | measured |
 |---|---|---|
